@@ -3,7 +3,7 @@ SIGNOFF_CONFIG = signoff/swale_doa.toml
 BENCH_BUILD = build/bench_top
 VERILATOR_FLAGS = --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: all ci vectors model-check unit bench signoff-front signoff-early clean
+.PHONY: all ci vectors model-check unit bench signoff-front signoff-early signoff check-final clean
 
 all: bench
 
@@ -39,6 +39,24 @@ signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.odb
 
 ci: signoff-front check-floorplan signoff-early
+
+# own checks of the final layout: Vt mix, utilization and outline
+check-final: final
+	FLOW_FINAL=$(FLOW_FINAL) openroad -threads $(FLOW_THREADS) -exit -no_init flow/check_final.tcl
+
+# full sign-off from a clean checkout: the flow to GDS and the views, the
+# command, and the project's own checks. every step runs, and the target
+# fails if any of them failed.
+signoff: gds views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	sh tests/scan/run.sh $(FLOW_FINAL)/final.v || status=1; \
+	sh tests/xstate/run.sh || status=1; \
+	sh tests/xstate/run.sh $(FLOW_BUILD)/synth.v || status=1; \
+	sh flow/clock_latency.sh $(FLOW_FINAL)/final.odb || status=1; \
+	$(MAKE) --no-print-directory check-final || status=1; \
+	$(MAKE) --no-print-directory ir-floorplan || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

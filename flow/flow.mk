@@ -1,5 +1,7 @@
 FLOW_BUILD ?= build/flow
 FLOW_THREADS := 4
+FLOW_ROUTE_THREADS := 8
+FLOW_FINAL ?= build/final
 FLOW_LANES ?= 2
 FLOW_SDC ?= constraints/func.sdc
 FLOW_RTL_FILES ?= $(shell sed -e 's/\#.*//' rtl/files.f)
@@ -14,16 +16,16 @@ FLOW_SYNTH_RESULTS = $(FLOW_ORFS_WORK)/results/asap7/swale_doa/base
 # given on make's command line. RVT is read for the port driver model only.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
 
-export FLOW_BUILD FLOW_PLATFORM_DIR FLOW_SDC FLOW_THREADS
+export FLOW_BUILD FLOW_PLATFORM_DIR FLOW_SDC FLOW_THREADS FLOW_FINAL
 
-.PHONY: platform synth floorplan macros pins pdn place ir-floorplan check-floorplan
+.PHONY: platform synth floorplan macros pins pdn place ir-floorplan check-floorplan cts grt route final gds views
 
 platform:
 	@$(FLOW_STAGE) platform $(FLOW_STAMPS) "flow/setup_platform.sh $(FLOW_HOME)/platforms/asap7/config.mk" \
 	  "$(FLOW_PLATFORM_DIR)" -- flow/setup_platform.sh $(FLOW_PLATFORM_DIR)
 
 synth: platform
-	@$(FLOW_STAGE) synth $(FLOW_STAMPS) "$(FLOW_STAMPS)/platform.hash flow/flow.mk flow/config.mk $(FLOW_RTL_FILES) $(FLOW_SDC)" \
+	@$(FLOW_STAGE) synth $(FLOW_STAMPS) "$(FLOW_STAMPS)/platform.hash flow/config.mk $(FLOW_RTL_FILES) $(FLOW_SDC)" \
 	  "LANES=$(FLOW_LANES) DONT_USE=$(FLOW_DONT_USE)" -- \
 	  sh -c 'rm -rf $(FLOW_ORFS_WORK) && \
 	    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -67,3 +69,28 @@ ir-floorplan: pdn
 check-floorplan: place
 	@$(FLOW_STAGE) check_floorplan $(FLOW_STAMPS) "$(FLOW_STAMPS)/place.hash $(FLOW_STAMPS)/floorplan.hash flow/check_floorplan.tcl flow/slvt_share.tcl flow/scan.tcl" "" -- \
 	  openroad -threads $(FLOW_THREADS) -exit -no_init flow/check_floorplan.tcl
+
+cts: place
+	@$(FLOW_STAGE) cts $(FLOW_STAMPS) "$(FLOW_STAMPS)/place.hash flow/setup.tcl flow/cts.tcl flow/gate_split.tcl flow/slvt_share.tcl flow/scan.tcl" "" -- \
+	  openroad -threads $(FLOW_THREADS) -exit -no_init flow/cts.tcl
+
+grt: cts
+	@$(FLOW_STAGE) grt $(FLOW_STAMPS) "$(FLOW_STAMPS)/cts.hash flow/setup.tcl flow/grt.tcl flow/slvt_share.tcl" "" -- \
+	  openroad -threads $(FLOW_THREADS) -exit -no_init flow/grt.tcl
+
+# detailed routing is the longest stage and the one that gains from threads
+route: grt
+	@$(FLOW_STAGE) route $(FLOW_STAMPS) "$(FLOW_STAMPS)/grt.hash flow/setup.tcl flow/route.tcl" "threads=$(FLOW_ROUTE_THREADS)" -- \
+	  openroad -threads $(FLOW_ROUTE_THREADS) -exit -no_init flow/route.tcl
+
+final: route
+	@$(FLOW_STAGE) final $(FLOW_STAMPS) "$(FLOW_STAMPS)/route.hash flow/setup.tcl flow/final.tcl" "$(FLOW_FINAL)" -- \
+	  openroad -threads $(FLOW_THREADS) -exit -no_init flow/final.tcl
+
+gds: final
+	@$(FLOW_STAGE) gds $(FLOW_STAMPS) "$(FLOW_STAMPS)/final.hash flow/gds.sh" "$(FLOW_FINAL)" -- \
+	  flow/gds.sh $(FLOW_FINAL) $(FLOW_PLATFORM_DIR)
+
+views: final
+	@$(FLOW_STAGE) views $(FLOW_STAMPS) "$(FLOW_STAMPS)/final.hash flow/setup.tcl flow/views.tcl $(FLOW_SDC)" "$(FLOW_FINAL)" -- \
+	  sh -c 'for corner in SS FF TT; do FLOW_CORNER=$$corner openroad -threads $(FLOW_THREADS) -exit -no_init flow/views.tcl || exit 1; done'

@@ -1,5 +1,5 @@
 # static drop is judged at the typical corner
-set corner TT
+set corners {TT}
 source [file dirname [info script]]/setup.tcl
 load_stage pdn
 set block [ord::get_db_block]

@@ -13,10 +13,15 @@ set column_edges [lsort -real -unique $column_edges]
 set channel_left [lindex $column_edges 1]
 set channel_right [lindex $column_edges end-1]
 
+# clk_core enters at the middle of the channel's south end, the shortest way
+# to the root of its tree
+set channel_centre [expr {($channel_left + $channel_right) / 2}]
+place_pin -pin_name clk_core -layer M5 -location [list $channel_centre 0] -pin_size {0.024 0.084} -force_to_die_boundary
+
 set_io_pin_constraint -region left:* -pin_names [get_ports {in_* clk_fe rst_fe_n}]
 set_io_pin_constraint -region right:* -pin_names [get_ports out_*]
 set_io_pin_constraint -region bottom:[expr {$channel_left + 5}]-[expr {$channel_right - 5}] \
-  -pin_names [get_ports {clk_core rst_core_n test_mode scan_en scan_in* scan_out*}]
+  -pin_names [get_ports {rst_core_n test_mode scan_en scan_in* scan_out*}]
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 

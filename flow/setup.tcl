@@ -5,19 +5,26 @@ set library_dir $platform/lib/NLDM
 
 source $platform/liberty_suppressions.tcl
 
-# slow corner unless a stage asks for another
-if {![info exists corner]} {
-  set corner SS
+# slow corner unless a stage asks for others. with two corners the first is
+# the slow one, for setup, and the second the fast one, for hold.
+if {![info exists corners]} {
+  set corners {SS}
 }
-foreach vt {LVT SLVT} {
-  foreach file [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-                  OA_${vt}_${corner}_nldm_211120.lib.gz SEQ_${vt}_${corner}_nldm_220123.lib \
-                  SIMPLE_${vt}_${corner}_nldm_211120.lib.gz] {
-    read_liberty $library_dir/asap7sc7p5t_$file
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set corner_arg [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach vt {LVT SLVT} {
+    foreach file [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                    OA_${vt}_${corner}_nldm_211120.lib.gz SEQ_${vt}_${corner}_nldm_220123.lib \
+                    SIMPLE_${vt}_${corner}_nldm_211120.lib.gz] {
+      read_liberty {*}$corner_arg $library_dir/asap7sc7p5t_$file
+    }
   }
+  read_liberty {*}$corner_arg $library_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
+  read_liberty {*}$corner_arg $library_dir/fakeram7_128x64.lib
 }
-read_liberty $library_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
-read_liberty $library_dir/fakeram7_128x64.lib
 
 # the RVT buffer is the port driver model only. scan flops and clock gates
 # come from the RTL and the scan swap, never from repair.

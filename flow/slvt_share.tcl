@@ -45,7 +45,7 @@ proc limit_slvt {cap} {
   set swapped 0
   foreach entry [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {$excess - 1}]] {
     lassign $entry slack inst lvt_name
-    replace_cell [get_cells [$inst getName]] [get_lib_cells */$lvt_name]
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$lvt_name] 0]
     incr swapped
   }
   return $swapped

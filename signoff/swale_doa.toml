@@ -1,4 +1,4 @@
-include = "signoff/swale_doa.limits.toml"
+include = ["signoff/swale_doa.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
 [files]
