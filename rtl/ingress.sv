@@ -101,9 +101,15 @@ module ingress (
     endcase
   end
 
-  // the state has no reset value because every state leads to a full handshake under reset
+  // The reset holds the state in CLEARED, which keeps the flush request up, so the handshake runs
+  // during the reset. The minimum reset length covers the round trip, so the release finds the flush
+  // acknowledged.
   always_ff @(posedge clk) begin
-    state <= state_next;
+    if (rst) begin
+      state <= CLEARED;
+    end else begin
+      state <= state_next;
+    end
   end
 
   assign flush_req = (state == FLUSH) || (state == CLEARED);

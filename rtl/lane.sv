@@ -794,7 +794,7 @@ module lane #(
       assert (rotate_enable && operand_enable) else $error("lane %0d: operand gate closed during reset", LANE);
       assert (sum_ff_enable && sum_fs_enable && sum_ss_enable) else $error("lane %0d: accumulator gate closed during reset", LANE);
       assert (gen_part[0].part_enable && gen_part[1].part_enable && gen_part[2].part_enable && write_enable) else $error("lane %0d: write word gate closed during reset", LANE);
-    end else begin
+    end else if (!$isunknown(rst)) begin
       assert (!(go && running)) else $error("lane %0d: step start while a pair runs", LANE);
       assert (!(write_due && read_due)) else $error("lane %0d: read and write-back in one cycle", LANE);
       assert (!(operand_valid && load_norm)) else $error("lane %0d: multiplier claimed twice", LANE);

@@ -140,10 +140,10 @@ module loader
   end
 
   assign beat_load = fifo_ready && fifo_valid;
-  assign beat_enable = beat_load || rst;
+  assign beat_enable = gate_enable && (beat_load || rst);
 
   clock_gate u_beat_clock_gate (
-    .clk     (gclk),
+    .clk     (clk),
     .en      (beat_enable),
     .test_en (scan_en),
     .gclk    (beat_clock)
@@ -229,10 +229,10 @@ module loader
 
   // record fields, fixed at the header
   assign record_header = state == HEADER && consume && beat_type == TYPE_RECORD;
-  assign field_enable = record_header || rst;
+  assign field_enable = gate_enable && (record_header || rst);
 
   clock_gate u_field_clock_gate (
-    .clk     (gclk),
+    .clk     (clk),
     .en      (field_enable),
     .test_en (scan_en),
     .gclk    (field_clock)
@@ -296,7 +296,9 @@ module loader
   assign sample_in = beat_data[32 * sample_index +: 32];
 
   loader_transform u_transform (
-    .clk       (gclk),
+    .clk       (clk),
+    .gclk      (gclk),
+    .gate_enable (gate_enable),
     .rst       (rst),
     .scan_en   (scan_en),
     .shift_in  (shift_in),

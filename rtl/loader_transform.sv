@@ -1,5 +1,7 @@
 module loader_transform (
   input  logic        clk,
+  input  logic        gclk,
+  input  logic        gate_enable,
   input  logic        rst,
   input  logic        scan_en,
 
@@ -110,7 +112,7 @@ module loader_transform (
   assign step_last = (step_k == 6'd39) && step_select[7] && (phase == MAX || step_half);
   assign pipeline_empty = !s1_valid && !s2_valid && !s3_valid && !s4_valid && !s5_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       phase <= IDLE;
       issuing <= 1'b0;
@@ -158,7 +160,7 @@ module loader_transform (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!issuing) begin
       step_select <= 8'd1;
       step_half <= 1'b0;
@@ -179,8 +181,9 @@ module loader_transform (
   end
 
   // sample ring, x[k] at position 0
-  // One gate serves the whole ring because every rotation moves all 40 samples.
-  assign buffer_enable = rotate || rst;
+  // One gate serves the whole ring because every rotation moves all 40 samples. The loader's
+  // own enable is folded into each gate here, so that no gate is clocked from another gate.
+  assign buffer_enable = gate_enable && (rotate || rst);
 
   clock_gate u_buffer_clock_gate (
     .clk     (clk),
@@ -197,8 +200,8 @@ module loader_transform (
   end
 
   // pipeline clock gates
-  assign stage_enable = advance || rst;
-  assign word_enable = (advance && s5_valid) || rst;
+  assign stage_enable = gate_enable && (advance || rst);
+  assign word_enable = gate_enable && ((advance && s5_valid) || rst);
 
   clock_gate u_stage_clock_gate (
     .clk     (clk),
@@ -267,7 +270,7 @@ module loader_transform (
                         | 17'(s2_diff_re < 0 ? -s2_diff_re : s2_diff_re)
                         | 17'(s2_diff_im < 0 ? -s2_diff_im : s2_diff_im);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (phase == IDLE) begin
       magnitude <= 17'd0;
     end else if (s2_valid && s2_max) begin
@@ -306,7 +309,7 @@ module loader_transform (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       exponent <= 5'd0;
       scale_right <= 1'b0;
@@ -375,7 +378,7 @@ module loader_transform (
     word_hi <= {s5_hi, word_hi[63:16]};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst || phase == IDLE) begin
       fill <= 2'd0;
       pending_lo <= 1'b0;
@@ -405,7 +408,7 @@ module loader_transform (
   end
 
   // identity rows of V
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (phase != IDENTITY) begin
       identity_column <= 4'd0;
       identity_word <= 2'd0;

@@ -1294,8 +1294,6 @@ module pencil_unit
   always_ff @(posedge gclk) begin
     if (state == IDLE) begin
       top_valid <= '0;
-      threshold <= '0;
-      threshold_carry <= '0;
       count <= '0;
       order <= '0;
     end
@@ -1311,22 +1309,28 @@ module pencil_unit
       top_index[insert_at[1:0]] <= tick[3:0];
       top_valid[insert_at[1:0]] <= 1'b1;
     end
-    if (state == PRODUCT && tick < 8'd16) begin
-      threshold <= (threshold << 1) ^ (threshold_carry << 1) ^ threshold_addend;
-      threshold_carry <= (((threshold << 1) & (threshold_carry << 1)) | ((threshold << 1) & threshold_addend)
-                          | ((threshold_carry << 1) & threshold_addend)) << 1;
-    end
-    if (state == PRODUCT && tick == 8'd16) begin
-      {threshold_low_carry, threshold[27:0]} <= 29'(threshold[27:0]) + 29'(threshold_carry[27:0]);
-    end
-    if (state == PRODUCT && tick == 8'd17) begin
-      threshold[55:28] <= threshold[55:28] + threshold_carry[55:28] + 28'(threshold_low_carry);
-    end
     if (state == COUNT && {alpha_now, 16'd0} > threshold) begin
       count <= count + 5'd1;
     end
     if (state == ORDER) begin
       order <= count > 5'd4 ? 3'd4 : 3'(count);
+    end
+  end
+
+  // The clear leads its own chain, so that synthesis places it after the sum logic, next to the flops.
+  // Folded into the sum logic, it let an unknown previous sum through in gate-level simulation.
+  always_ff @(posedge gclk) begin
+    if (state == IDLE) begin
+      threshold <= '0;
+      threshold_carry <= '0;
+    end else if (state == PRODUCT && tick < 8'd16) begin
+      threshold <= (threshold << 1) ^ (threshold_carry << 1) ^ threshold_addend;
+      threshold_carry <= (((threshold << 1) & (threshold_carry << 1)) | ((threshold << 1) & threshold_addend)
+                          | ((threshold_carry << 1) & threshold_addend)) << 1;
+    end else if (state == PRODUCT && tick == 8'd16) begin
+      {threshold_low_carry, threshold[27:0]} <= 29'(threshold[27:0]) + 29'(threshold_carry[27:0]);
+    end else if (state == PRODUCT && tick == 8'd17) begin
+      threshold[55:28] <= threshold[55:28] + threshold_carry[55:28] + 28'(threshold_low_carry);
     end
   end
 
@@ -1356,6 +1360,7 @@ module pencil_unit
       next_issue <= '0;
       resp_count <= '0;
       apply_active <= 1'b0;
+      apply_slot <= '0;
     end else if (tick == least_end) begin
       level <= level + 2'd1;
       if (level == 2'd3) begin

@@ -180,7 +180,7 @@ module store #(
   always @(posedge clk) begin
     if (rst) begin
       assert (pn_enable) else $error("store clock gate closed during reset");
-    end else begin
+    end else if (!$isunknown(rst)) begin
       for (int b = 0; b < BANKS; b++) begin
         assert (askers[b] <= 1) else $error("R9: bank %0d asked %0d times in one cycle", b, askers[b]);
         if (lane_busy[b] && bank_we[b]) begin

@@ -404,7 +404,7 @@ module sweep_seq #(
   always @(posedge clk) begin
     if (rst) begin
       assert (&slot_enable && launch_enable && &alpha_enable) else $error("sequencer clock gate closed during reset");
-    end else begin
+    end else if (!$isunknown(rst)) begin
       assert (!(slot_claim && !slot_free)) else $error("slot claimed while none is free");
       assert (!(queue_push && queue_count == 2'd3)) else $error("loaded queue overflow");
       if (load_done) begin
