@@ -668,6 +668,19 @@ opens the loader's clock gate, so the loader's beat count is cleared even when
 both pointers are equal. Beats written after ``in_ready`` reopens wait in the FIFO from entry 0
 until the read side leaves the flush.
 
+The ingress holds its flush state machine in the cleared state while its
+reset is seen, so the request stays up through the reset and the handshake
+runs during it. A second ``rst_fe_n`` that comes within about seven clk_fe
+edges of the end of the first finds the previous acknowledgement still up and
+clears the write pointer at once. The loader's flush then rises no later than
+the cleared pointer arrives in RTL timing, but with the synchronizers'
+uncertainty the pointer can arrive one clk_core cycle ahead of the flush, and
+the loader can take one stale entry in that cycle, which the flush then
+drops. Whether a stale one-beat configuration packet taken so would be applied
+is not shown, and this case is open. Two resets 0 to 14 clk_fe edges apart
+were simulated in Icarus with the right reports, but no beats were sent in the
+window.
+
 Front-end reset alone
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -749,7 +762,9 @@ is on clk_fe and chains 1 to 7 are on clk_core. The scan ports are declared in
 the RTL with the outputs tied low, and the flow stitches the chains.
 
 Clock gates are ICGx1_ASAP7_75t_L cells behind the ``clock_gate`` wrapper,
-instantiated inside the unit that they serve. ASAP7 has no flip-flop with a
+instantiated inside the unit that they serve. At the clock tree the flow
+makes each gate an x4 cell and splits a gate with more than 300 registers into
+copies with the same inputs, one for each cluster of registers. ASAP7 has no flip-flop with a
 load enable, so every register group that loads as one is clocked through its
 own gate and needs no enable multiplexers. The gates were counted from the
 ``clock_gate`` instances in ``rtl/`` and agree with the 67 in the synthesized
@@ -780,9 +795,11 @@ The test enable of every gate is ``scan_en``. Every gate whose flops have a
 synchronous reset has the domain's reset in its enable, so the gated flops see
 the reset, and an RTL assertion in each unit checks that the enable is high
 while the reset is asserted. The loader's unit gate is also opened by the FIFO
-flush. The storage gates of the loader and the transform are clocked from the
-loader's gated clock, and those of the lane take the lane's unit enable into
-their own, so none of them opens while its unit gate is closed.
+flush. The storage gates of the loader, the transform and the lane take their
+unit's enable into their own and are clocked from the root clock, so none of
+them opens while its unit gate is closed and no gate is clocked through
+another gate, which would put its registers a gate and a subtree later than
+every other branch of the clock tree.
 
 The FIFO entries have no reset. Their gates are opened by a write to the entry
 or by the write-side clear of the flush, and not by ``rst_fe``, because the core

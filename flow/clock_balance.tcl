@@ -102,18 +102,22 @@ proc clock_groups {port} {
   return $groups
 }
 
-# one round: returns the number of buffers added
-proc balance_clock {port step_ps} {
+# one round, towards the given target or else the latest group's mean.
+# returns the target.
+proc balance_clock {port step_ps {target ""}} {
   sta::worst_slack_cmd max
   set groups {}
-  set target 0.0
+  set latest 0.0
   foreach group [clock_groups $port] {
     set mean [mean_arrival [lindex $group 2]]
     if {$mean eq ""} {
       continue
     }
     lappend groups [list {*}$group $mean]
-    set target [expr {max($target, $mean)}]
+    set latest [expr {max($latest, $mean)}]
+  }
+  if {$target eq ""} {
+    set target $latest
   }
   set added 0
   set index 0
@@ -143,6 +147,7 @@ proc balance_clock {port step_ps} {
       incr index
     }
   }
-  puts [format "clock_balance: %s target %.1f ps, %d groups, %d buffers added" $port $target [llength $groups] $added]
-  return $added
+  puts [format "clock_balance: %s target %.1f ps, latest group %.1f ps, %d groups, %d buffers added" \
+    $port $target $latest [llength $groups] $added]
+  return $target
 }

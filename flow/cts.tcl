@@ -138,13 +138,15 @@ foreach bank $banks {
   puts [format "cts: bank %s on leaf %s, %.1f um from its driver" [$bank getName] [$best getName] \
     [ord::dbu_to_microns $best_distance]]
 }
-# branches balanced to the latest one's mean arrival, twice because the
-# added buffers load the tree
+# branches balanced to the latest one's mean arrival. a second round
+# corrects the first towards the same target, because a new target there
+# chases the load that the first round's buffers add upstream.
 set_propagated_clock [all_clocks]
+set targets [dict create clk_core "" clk_fe ""]
 foreach round {1 2} {
   estimate_parasitics -placement
   foreach port {clk_core clk_fe} {
-    balance_clock $port 20.0
+    dict set targets $port [balance_clock $port 20.0 [dict get $targets $port]]
   }
   detailed_placement
 }

@@ -13,9 +13,10 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
-# the global route is kept in the database and guides the detailed router
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log \
+# the global route is kept in the database and guides the detailed router.
+# signals stay on M2 to M7, under the supply mesh on M8 and M9.
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log \
   -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build/route_antennas.rpt
 write_db $build/route.odb
