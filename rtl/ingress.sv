@@ -28,6 +28,7 @@ module ingress (
 
   flush_state_t state;
   flush_state_t state_next;
+  logic         flush_request;
 
   logic core_rst_sync;
   logic ack_sync;
@@ -103,16 +104,19 @@ module ingress (
 
   // The reset holds the state in CLEARED, which keeps the flush request up, so the handshake runs
   // during the reset. The minimum reset length covers the round trip, so the release finds the flush
-  // acknowledged.
+  // acknowledged. The request has a register of its own, equal to the decode of the state, because
+  // a decode ahead of the core's synchronizer can glitch.
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= CLEARED;
+      flush_request <= 1'b1;
     end else begin
       state <= state_next;
+      flush_request <= (state_next == FLUSH) || (state_next == CLEARED);
     end
   end
 
-  assign flush_req = (state == FLUSH) || (state == CLEARED);
+  assign flush_req = flush_request;
   assign fifo_clear = flush_req && ack_sync;
   assign open = ((state == RUN) || (state == TAIL)) && !any_rst;
 
