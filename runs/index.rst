@@ -2,9 +2,10 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. Slack is at
-the SS corner with 5% OCV and the clock uncertainty of the constraints, with
-ideal clocks, as the placement stage reports it. Hold, global-route overflow
-and DRC are not reached before the clock tree and routing.
+the SS corner with 5% OCV and the clock uncertainty of the constraints, as the
+last stage reached reports it: with ideal clocks at placement, and with
+propagated clocks and estimated parasitics at the tree and global route. Hold
+is at FF.
 
 =====================  =======  ==============  ==========  =========  =====  ========  =====  =====================================
 run                    commit   stage reached   WNS (ps)    TNS (ps)   hold   overflow  DRC    area
@@ -15,6 +16,10 @@ run                    commit   stage reached   WNS (ps)    TNS (ps)   hold   ov
 `place_3`_             332c201  placement       +23.4       0          n/a    n/a       n/a    core 35,279 um2, 55.7% used
 `ir_floorplan`_        332c201  power grid      n/a         n/a        n/a    n/a       n/a    drop 9.48 mV VDD, 7.20 mV VSS
 `mutants`_             5271022  RTL             n/a         n/a        n/a    n/a       n/a    28 of 30, 18 of 20 caught
+`cts_trials`_          332c201  clock tree      n/a         n/a        n/a    n/a       n/a    insertion 445 to 698 ps at SS
+`pass1`_               332c201  GDS             -0.4 (grt)  -0.4       +5.1   0         6      138,745 cells, 62.1% of the core
+`pass2`_               501f962  global route    +0.4        0          +8.0   0         n/a    136,488 cells
+`signoff_pass1`_       332c201  sign-off        -1.9        -1.9       met    n/a       0      func at SS; shift -4653 ps (reset)
 =====================  =======  ==============  ==========  =========  =====  ========  =====  =====================================
 
 .. _synth_lanes: synth_lanes.rst
@@ -23,3 +28,7 @@ run                    commit   stage reached   WNS (ps)    TNS (ps)   hold   ov
 .. _place_3: place_3.rst
 .. _ir_floorplan: ir_floorplan.rst
 .. _mutants: mutants.rst
+.. _cts_trials: cts_trials.rst
+.. _pass1: pass1.rst
+.. _pass2: pass2.rst
+.. _signoff_pass1: signoff_pass1.rst
