@@ -5,8 +5,8 @@ The sign-off command was run on the routed layout of pass 1 (RTL of commit
 332c201, flow of commit cc054a3) from a checkout of that commit, one group at a
 time and side by side, each with its own output folder (``signoff run
 signoff/swale_doa.toml --only GROUP``). No whole run was made: the groups
-were started once the GDS existed and those that had finished before the
-session's end are below. The configuration had no [[crossing]] entries yet,
+were started once the GDS existed and all of them finished, in 8 to 33
+minutes each. The configuration had no [[crossing]] entries yet,
 so the logic group's crossings check was repeated with the entries now in
 signoff/swale_doa.toml.
 
@@ -26,10 +26,15 @@ logic      equiv        pass (scan_en = 0, test_mode = 0; scan_out not
 logic      crossings    fail: the loader's flush-request synchronizer takes a
                         decode of three ingress state bits, which can glitch
                         (7 of 8 items pass with the entries)
+logic      rtl          fail: 3,685 of 13,552 registers and 584 of 592 SRAM
+                        inputs differ, with 3,348 RTL registers and 3,316
+                        netlist registers left without a partner
 layout     placement    pass
 layout     macros       pass
 layout     grid         pass
 layout     power        pass (SRAM power from power.macro_mw, an estimate)
+layout     ir           pass, 1.43% VDD and 1.13% VSS at 58.5 mW
+layout     routing      fail: 6 M4 spacing markers at rd_out[0] of six banks
 layout     antenna      not applicable, the kit has no antenna rules
 decks      drc          pass, 0 markers in rules that stock blocks keep; the
                         deck ran on 77 of 384 windows
@@ -37,6 +42,11 @@ decks      lvs          pass (metal and vias traced to the cells' pins; the
                         SRAMs are black boxes)
 timing     corners      pass
 timing     parasitics   pass
+timing     clocks       pass: latency 431 ps at SS (midway between early and
+                        late), skew 122 ps, port skew 93 ps, clock slew 39 ps
+timing     sdc          pass
+timing     constrained  pass
+timing     exceptions   pass
 timing     slack        fail, 35 of 45 items
 timing     electrical   fail, 6 of 13 items
 project    lock         pass
@@ -67,7 +77,12 @@ the shift mode, and 72 input ports that meet logic without a buffer. The
 flow repairs slew at the tree and global route but not after detailed
 routing, and it does not buffer the ports.
 
-Not finished before the end of the session: the layout group's routing and
-ir checks and the timing group's clocks, sdc, constrained and exceptions
-checks. The early sign-off run on pass 2's placement passed lock, placement,
+The rtl check compares the routed netlist with the RTL register by register.
+About a quarter of the registers on each side have no partner. The likely
+cause is that synthesis renames them, which leaves their cones unmatched, but
+that is not yet shown and the failures may also hide a real difference. The
+proof between the synthesized and the routed netlist (equiv) passes. The
+synthesis script does not yet keep register names.
+
+The early sign-off run on pass 2's placement passed lock, placement,
 constrained, exceptions and sdc.
