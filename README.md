@@ -8,7 +8,7 @@ The picture shows run pass1, the routed layout of the trial RTL (commit 332c201)
 
 ## Status
 
-The block is not signed off. The trial RTL has been taken to GDS at full size (run pass1), and the sign-off groups were run on that layout one by one; no whole sign-off run has been made yet. The RTL is frozen at commit 501f962, which is placed, clocked and globally routed (run pass2) but not yet routed in detail. The open items are the clock tree's insertion delay at SS, the shift mode's reset paths, slew after routing and unbuffered ports, six router markers at SRAM pins, and the design's size, 2.4 times the plan.
+The block is not signed off. The trial RTL has been taken to GDS at full size (run pass1), and the sign-off groups were run on that layout one by one; no whole sign-off run has been made yet. The RTL is frozen at commit 501f962, which is placed, clocked and globally routed (run pass2) but not yet routed in detail. The open items are the clock tree's insertion delay at SS, the shift mode's reset paths, slew after routing and unbuffered ports, six router markers at SRAM pins, the register-by-register comparison with the RTL, and the design's size, 2.4 times the plan.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
