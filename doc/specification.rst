@@ -763,8 +763,9 @@ the RTL with the outputs tied low, and the flow stitches the chains.
 
 Clock gates are ICGx1_ASAP7_75t_L cells behind the ``clock_gate`` wrapper,
 instantiated inside the unit that they serve. At the clock tree the flow
-makes each gate an x4 cell and splits a gate with more than 300 registers into
-copies with the same inputs, one for each cluster of registers. ASAP7 has no flip-flop with a
+makes each gate an ICGx8DC cell and splits a gate with more than 24 registers
+into copies with the same inputs, one for each compact cluster of registers,
+and each copy drives its registers without tree buffers. ASAP7 has no flip-flop with a
 load enable, so every register group that loads as one is clocked through its
 own gate and needs no enable multiplexers. The gates were counted from the
 ``clock_gate`` instances in ``rtl/`` and agree with the 67 in the synthesized
@@ -798,8 +799,8 @@ while the reset is asserted. The loader's unit gate is also opened by the FIFO
 flush. The storage gates of the loader, the transform and the lane take their
 unit's enable into their own and are clocked from the root clock, so none of
 them opens while its unit gate is closed and no gate is clocked through
-another gate, which would put its registers a gate and a subtree later than
-every other branch of the clock tree.
+another gate, which would put its registers a gate later than every other
+branch of the clock tree.
 
 The FIFO entries have no reset. Their gates are opened by a write to the entry
 or by the write-side clear of the flush, and not by ``rst_fe``, because the core

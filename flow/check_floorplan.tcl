@@ -37,7 +37,7 @@ set die [$block getDieArea]
 set aspect [expr {double([$core dx]) / [$core dy]}]
 check [expr {abs($aspect - 1.5) <= 0.05}] [format "core aspect %.3f (1.5 +- 0.05), %.2f x %.2f um" $aspect [um [$core dx]] [um [$core dy]]]
 
-# banks: two flush columns of four, pins facing the channel
+# banks: two columns of four, at least 0.5 um apart, pins facing the channel
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -57,20 +57,20 @@ foreach x $column_x side {west east} orient {MY R0} {
   }
   set column [dict get $columns $x]
   set column [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $column]
-  set flush 1
+  set spaced 1
   set orients 1
   for {set row 0} {$row < [llength $column]} {incr row} {
     set bank [lindex $column $row]
     if {[$bank getOrient] ne $orient} {
       set orients 0
     }
-    if {$row > 0 && [[$bank getBBox] yMin] != [[[lindex $column [expr {$row - 1}]] getBBox] yMax]} {
-      set flush 0
+    if {$row > 0 && [[$bank getBBox] yMin] - [[[lindex $column [expr {$row - 1}]] getBBox] yMax] < [ord::microns_to_dbu 0.5]} {
+      set spaced 0
     }
   }
   check [expr {[llength $column] == 4}] "$side column has [llength $column] banks (4)"
   check $orients "$side column oriented $orient, pins toward the channel"
-  check $flush "$side column flush"
+  check $spaced "$side column banks at least 0.5 um apart"
 
   # soft blockages over the pockets above and below the column
   set left [[lindex $column 0] getBBox]

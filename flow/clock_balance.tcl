@@ -2,7 +2,8 @@
 # tree is built without it and balanced here. every clock gate with the
 # registers below it is one group, delayed at the gate's clock pin, and the
 # registers on each net of the ungated tree are another, delayed at their
-# own pins. each group is brought to the mean arrival of the latest group.
+# own pins. each group is brought towards the mean arrival of the latest
+# group, one delay buffer at a time, and never past it.
 
 proc rise_arrival {pin_name} {
   set pin [sta::find_pin $pin_name]
@@ -102,52 +103,90 @@ proc clock_groups {port} {
   return $groups
 }
 
-# one round, towards the given target or else the latest group's mean.
-# returns the target.
-proc balance_clock {port step_ps {target ""}} {
+# latest arrival among some pins
+proc max_arrival {pins} {
+  set latest ""
+  foreach pin $pins {
+    set arrival [rise_arrival $pin]
+    if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
+# balances one clock in rounds. the target is the latest group's mean
+# arrival, or the cap where that is lower. in each round a group whose mean
+# lies below the target by at least its step gets one more delay buffer at
+# its entry. a group's step is the delay that its previous buffer added, and
+# first_step_ps before it has one, so a group ends within one step below the
+# target and never above it. parasitics are estimated again after each round.
+proc balance_clock {port rounds first_step_ps {cap_ps 1e9}} {
   sta::worst_slack_cmd max
   set groups {}
-  set latest 0.0
+  set target 0.0
+  set latest_pin 0.0
   foreach group [clock_groups $port] {
-    set mean [mean_arrival [lindex $group 2]]
+    lassign $group kind load_pins sink_pins
+    set mean [mean_arrival $sink_pins]
     if {$mean eq ""} {
       continue
     }
-    lappend groups [list {*}$group $mean]
-    set latest [expr {max($latest, $mean)}]
+    lappend groups [list $kind $load_pins $sink_pins "" $first_step_ps]
+    set target [expr {max($target, $mean)}]
+    set latest_pin [expr {max($latest_pin, [max_arrival $sink_pins])}]
   }
-  if {$target eq ""} {
-    set target $latest
-  }
-  set added 0
-  set index 0
-  foreach group $groups {
-    lassign $group kind load_pins sink_pins mean
-    set count [expr {int(floor(($target - $mean) / $step_ps + 0.5))}]
-    if {$count <= 0} {
-      continue
-    }
-    set location [[[ord::get_db_block] findInst [regsub {/[^/]*$} [lindex $load_pins 0] {}]] getLocation]
-    set x [ord::dbu_to_microns [lindex $location 0]]
-    set y [ord::dbu_to_microns [lindex $location 1]]
-    set pins {}
-    foreach name $load_pins {
-      lappend pins [sta::find_pin $name]
-    }
+  set target [expr {min($target, $cap_ps)}]
+  puts [format "clock_balance: %s target %.1f ps, latest pin %.1f ps, %d groups" \
+    $port $target $latest_pin [llength $groups]]
 
-    # the buffer next to a group of registers drives them, the rest only
-    # the next buffer
-    set cell [expr {$kind eq "registers" && [llength $load_pins] > 4 ? "BUFx8_ASAP7_75t_SL" : "BUFx2_ASAP7_75t_SL"}]
-    for {set stage 0} {$stage < $count} {incr stage} {
-      set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins $pins \
-        -location [list $x $y] -buffer_name clock_delay_${port}_${index}]
-      set pins [list [sta::find_pin [sta::get_full_name $buffer]/A]]
-      set cell BUFx2_ASAP7_75t_SL
-      incr added
-      incr index
+  set index 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set added 0
+    set next {}
+    foreach group $groups {
+      lassign $group kind load_pins sink_pins previous step
+      set mean [mean_arrival $sink_pins]
+      if {$previous ne ""} {
+        set step [expr {max($mean - $previous, 5.0)}]
+      }
+      set previous ""
+      if {$target - $mean >= $step} {
+        set location [[[ord::get_db_block] findInst [regsub {/[^/]*$} [lindex $load_pins 0] {}]] getLocation]
+        set x [ord::dbu_to_microns [lindex $location 0]]
+        set y [ord::dbu_to_microns [lindex $location 1]]
+        set pins {}
+        foreach name $load_pins {
+          lappend pins [sta::find_pin $name]
+        }
+        # the buffer next to a group of registers drives them, the rest only
+        # the next buffer or the gate
+        set cell [expr {$kind eq "registers" && [llength $load_pins] > 4 ? "BUFx8_ASAP7_75t_SL" : "BUFx2_ASAP7_75t_SL"}]
+        set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins $pins \
+          -location [list $x $y] -buffer_name clock_delay_${port}_${index}]
+        set load_pins [list [sta::get_full_name $buffer]/A]
+        set previous $mean
+        incr added
+        incr index
+      }
+      lappend next [list $kind $load_pins $sink_pins $previous $step]
+    }
+    set groups $next
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set earliest 1e9
+    set latest 0.0
+    set latest_pin 0.0
+    foreach group $groups {
+      set mean [mean_arrival [lindex $group 2]]
+      set earliest [expr {min($earliest, $mean)}]
+      set latest [expr {max($latest, $mean)}]
+      set latest_pin [expr {max($latest_pin, [max_arrival [lindex $group 2]])}]
+    }
+    puts [format "clock_balance: %s round %d, %d buffers, group means %.1f to %.1f ps, latest pin %.1f ps" \
+      $port $round $added $earliest $latest $latest_pin]
+    if {$added == 0} {
+      break
     }
   }
-  puts [format "clock_balance: %s target %.1f ps, latest group %.1f ps, %d groups, %d buffers added" \
-    $port $target $latest [llength $groups] $added]
-  return $target
 }

@@ -26,31 +26,45 @@ puts "cts: [llength $banks] bank clock pins set aside"
 
 # the gates of the parameter and pencil units hold about 5,000 registers
 # each, whose subtrees would be six levels deep. every gate is split into
-# copies of at most 300 registers placed among them, and each copy is an
-# x4 gate, because it drives the root of a subtree.
+# copies of at most 24 registers placed among them, and each copy is the
+# strongest gate, ICGx8DC, which drives its registers without a subtree:
+# a gate and a subtree of up to 300 registers below it added about 100 ps
+# to the deepest branches (runs/cts_trials.rst).
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    replace_cell [sta::find_instance [$inst getName]] [lindex [get_lib_cells */ICGx4_ASAP7_75t_L] 0]
+    replace_cell [sta::find_instance [$inst getName]] [lindex [get_lib_cells */ICGx8DC_ASAP7_75t_L] 0]
     lappend gates $inst
   }
 }
 foreach gate $gates {
-  set copies [split_clock_gate $gate 300]
+  set copies [split_clock_gate $gate 24]
   if {$copies > 0} {
     puts "cts: gate [$gate getName] split into $copies"
   }
+}
+
+# synthesis keeps the units' boundaries, so constants reach each unit from a
+# few tie cells, one of them with 121 loads across the parameter unit's
+# dividers, whose wires broke the slew limit after routing. every load gets a
+# tie cell of its own beside it.
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set lib_cell [lindex [get_lib_cells */$cell] 0]
+  repair_tie_fanout -separation 0.5 [get_name [get_property $lib_cell library]]/$cell/$port
 }
 detailed_placement
 
 # the platform estimates clock wires at the M2 resistance, while the tree
 # is routed on M5 and above. the tree is built of SLVT buffers to keep the
 # insertion delay within 350 ps, and without the builder's own latency
-# balancing, which overshoots here. the branches are balanced below.
+# balancing, which overshoots here. the branches are balanced below. the
+# tree is built on the two clock ports' nets only, so that the gates' own
+# nets stay without buffers.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none -no_insertion_delay
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none -no_insertion_delay \
+  -clk_nets {clk_core clk_fe}
 
 # a strong buffer at each clock port, so that the port drives one short
 # wire instead of the whole top of the tree
@@ -104,7 +118,8 @@ if {[llength $leaves] == 0} {
 }
 
 # each bank gets a buffer at its clock pin, fed from the leaf whose driver
-# is nearest
+# is nearest. the bank's clock pin takes 25 fF, so the buffer is the
+# strongest one.
 set index 0
 foreach bank $banks {
   set pin_box [[$bank findITerm clk] getBBox]
@@ -127,7 +142,7 @@ foreach bank $banks {
   set bank_net [make_net bank_clock_$index]
   connect_pin $bank_net [$bank getName]/clk
   set buffer bank_clock_buffer_$index
-  make_instance $buffer [lindex [get_lib_cells */BUFx4_ASAP7_75t_SL] 0]
+  make_instance $buffer [lindex [get_lib_cells */BUFx16f_ASAP7_75t_SL] 0]
   connect_pin [$best getName] $buffer/A
   connect_pin $bank_net $buffer/Y
   set buffer_inst [$block findInst $buffer]
@@ -138,18 +153,17 @@ foreach bank $banks {
   puts [format "cts: bank %s on leaf %s, %.1f um from its driver" [$bank getName] [$best getName] \
     [ord::dbu_to_microns $best_distance]]
 }
-# branches balanced to the latest one's mean arrival. a second round
-# corrects the first towards the same target, because a new target there
-# chases the load that the first round's buffers add upstream.
+# branches balanced towards the latest one's mean arrival, in up to eight
+# rounds of one delay buffer a group. the first buffer at a gate can add
+# 40 ps or more, the later ones about 15 ps. the target stays at 320 ps or
+# below, which leaves room for the routed wires under the specification's
+# 350 ps.
 set_propagated_clock [all_clocks]
-set targets [dict create clk_core "" clk_fe ""]
-foreach round {1 2} {
-  estimate_parasitics -placement
-  foreach port {clk_core clk_fe} {
-    dict set targets $port [balance_clock $port 20.0 [dict get $targets $port]]
-  }
-  detailed_placement
+estimate_parasitics -placement
+foreach port {clk_core clk_fe} {
+  balance_clock $port 8 40.0 320.0
 }
+detailed_placement
 global_connect
 
 # port budgets now count from the built tree
@@ -162,6 +176,16 @@ set_propagated_clock [all_clocks]
 # times it in the shift mode at 100 MHz, so its setup is not repaired here.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
+
+# a buffer between each switching port and the logic. buffer_ports leaves
+# out inputs under case analysis, so test_mode gets its own by insert_buffer,
+# and the clock ports have theirs from above.
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+set box [[$block findBTerm test_mode] getBBox]
+insert_buffer -net test_mode -buffer_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0] \
+  -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
+  -buffer_name test_mode_port_buffer
 estimate_parasitics -placement
 
 report_clock_skew

@@ -1,7 +1,24 @@
+# sinks {x y pin} cut in two at the median of the longer side of their
+# bounding box, again and again, until no part holds more than max_sinks.
+# the parts are compact and hold between about half and all of max_sinks.
+proc bisect_sinks {keyed max_sinks} {
+  if {[llength $keyed] <= $max_sinks} {
+    return [list $keyed]
+  }
+  set xs [lmap entry $keyed {lindex $entry 0}]
+  set ys [lmap entry $keyed {lindex $entry 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $keyed]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect_sinks [lrange $sorted 0 [expr {$half - 1}]] $max_sinks] \
+            [bisect_sinks [lrange $sorted $half end] $max_sinks]]
+}
+
 # split a clock gate with many sinks into one gate a cluster of sinks, so
-# that each gate drives a shallow subtree. the clusters are a grid of
-# columns by x and rows by y with equal counts, and every copy takes the
-# gate's own clock, enable and test enable.
+# that each gate drives its registers directly. the clusters come from
+# bisect_sinks, and every copy takes the gate's own clock, enable and test
+# enable.
 proc split_clock_gate {gate max_sinks} {
   set block [ord::get_db_block]
   set gclk [[$gate findITerm GCLK] getNet]
@@ -12,25 +29,10 @@ proc split_clock_gate {gate max_sinks} {
       lappend keyed [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
   }
-  set count [expr {int(ceil(double([llength $keyed]) / $max_sinks))}]
-  if {$count < 2} {
+  if {[llength $keyed] <= $max_sinks} {
     return 0
   }
-  set columns [expr {int(ceil(sqrt($count)))}]
-  set rows [expr {int(ceil(double($count) / $columns))}]
-  set keyed [lsort -integer -index 0 $keyed]
-  set per_column [expr {int(ceil(double([llength $keyed]) / $columns))}]
-  set clusters {}
-  for {set column 0} {$column < $columns} {incr column} {
-    set members [lsort -integer -index 1 [lrange $keyed [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]]
-    set per_row [expr {int(ceil(double([llength $members]) / $rows))}]
-    for {set row 0} {$row < $rows} {incr row} {
-      set cluster [lrange $members [expr {$row * $per_row}] [expr {($row + 1) * $per_row - 1}]]
-      if {[llength $cluster] > 0} {
-        lappend clusters $cluster
-      }
-    }
-  }
+  set clusters [bisect_sinks $keyed $max_sinks]
 
   set master [lindex [get_lib_cells */[[$gate getMaster] getName]] 0]
   set base [regsub -all {[^A-Za-z0-9_]} [$gate getName] _]

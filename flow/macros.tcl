@@ -24,12 +24,19 @@ set core_top [ord::dbu_to_microns [$core yMax]]
 set bank_width 16.72
 set bank_height 21.6
 
-# two columns of four abutting banks, centred vertically. the free width is
+# banks of a column stand two rows apart (0.528 um once place_macro has
+# snapped them). abutted, the lowest read-data pin
+# of each upper bank (rd_out[0], 48 nm above its edge on M4) lay within the
+# M4 spacing of the lower bank's obstruction, and the router left one marker
+# at each of the six.
+set bank_gap 0.54
+
+# two columns of four banks, centred vertically. the free width is
 # shared by the planned cell counts: loader and FIFO west (0.18), pencil
 # control and egress east (0.16), lanes, parameter unit and bank select in the
 # channel between the columns.
 set free_width [expr {$core_right - $core_left - 2 * $bank_width}]
-set column_height [expr {4 * $bank_height}]
+set column_height [expr {4 * $bank_height + 3 * $bank_gap}]
 set column_bottom [expr {$core_bottom + round(($core_top - $core_bottom - $column_height) / 2 / 0.27) * 0.27}]
 if {$column_bottom < $core_bottom} {
   error "macros: core height [expr {$core_top - $core_bottom}] um is below the column of $column_height um"
@@ -39,7 +46,7 @@ set east_x [expr {$core_right - round(0.16 * $free_width / 0.054) * 0.054 - $ban
 
 # bank pins are on the west edge, so the west column is mirrored to face the channel
 for {set row 0} {$row < 4} {incr row} {
-  set y [expr {$column_bottom + $row * $bank_height}]
+  set y [expr {$column_bottom + $row * ($bank_height + $bank_gap)}]
   place_macro -macro_name [[lindex $banks $row] getName] -location [list $west_x $y] -orientation MY
   place_macro -macro_name [[lindex $banks [expr {$row + 4}]] getName] -location [list $east_x $y] -orientation R0
 }

@@ -71,3 +71,54 @@ the scan chains, stitched by location across gate groups, see the 120 ps of
 skew. Setup was met (+2.2 ps).
 
 Not yet run: the tree on the new RTL with the unnested loader gates.
+
+Trials on pass 2's placement
+----------------------------
+
+Pass 2's tree missed 350 ps at SS by 56 ps. The trials below started from
+pass 2's placement (build/flow/place.odb of RTL 501f962, 116,847 cells) in
+scratch sessions that took cts.tcl up to the balancing. Figures are from
+flow/clock_latency.sh at SS (placement parasitics, clock wires at M5, late
+arrivals with the 5% derate), on the raw tree and after balancing.
+
+The balancing was rewritten first. The old one put floor((target - mean) /
+20 ps + 0.5) delay buffers ahead of each group at once, but the first buffer
+ahead of a gate adds 40 to 57 ps and each later one about 15 ps, so groups
+overshot the target by up to 50 ps and set a new, later one. The new
+flow/clock_balance.tcl adds one buffer a group a round, only where the
+group's mean lies below the target by at least the step that its previous
+buffer gave (40 ps before the first), for up to eight rounds, and caps the
+target at 320 ps.
+
+=====  =============================  ==========  ==========  ==========  =====================
+trial  gates and tree below them      raw max     balanced    balanced    note
+                                      (ps)        max (ps)    skew (ps)
+=====  =============================  ==========  ==========  ==========  =====================
+a      ICGx4, split at 300, subtree   357.1       357.8       54.1        SRAMs pushed to 357.8
+b      ICGx4, split at 40, subtree    357.0       404.0       100.3       first step 30 ps,
+                                                                          overshoot
+c      ICGx4, split at 100, subtree   359.9       366.0       58.2
+d      ICGx4, split at 24, no         351.2       356.1       50.6        ICGx4 drives its
+       subtree                                                            registers
+e      ICGx8DC, split at 40, no       336.7       344.1       52.3        72 ps GCLK slew at SS
+       subtree                                                            on 43 fF
+=====  =============================  ==========  ==========  ==========  =====================
+
+With a subtree below each gate, splitting the gates smaller moved the delay
+from below the gates to the top of the tree, and the raw maximum stayed near
+357 ps. Building the tree on the two port nets only (clock_tree_synthesis
+-clk_nets), so that each gate copy drives its registers without buffers,
+removed two buffer levels from every gated branch. The SRAMs then arrived
+last: their clock pins take 25 fF, and the BUFx4 at each took 80 ps.
+
+Trial f took the strongest gate, ICGx8DC, split at 24 registers, and a
+BUFx16f at each SRAM clock pin. The balancing's first measure read a latest
+pin of 312.9 ps and group means of 262 to 305 ps, and it added 62 buffers
+for clk_core. Hold repair then inserted 11,411 buffers and left -25.4 ps at
+FF, and 47 register clock pins were over the 60 ps clock slew limit at TT
+(worst 95.9 ps). The worst was behind a gate copy with 23 registers on
+34.8 fF, because the split cut the gate's sinks into a grid of columns and
+rows with equal counts, which gives long clusters where a gate's registers
+are spread over much of the core. flow/gate_split.tcl now bisects the sinks
+at the median of the longer side of their bounding box until no part holds
+more than 24, which gives compact clusters.

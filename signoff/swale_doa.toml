@@ -31,9 +31,9 @@ reason = "FIFO Gray pointers and the flush acknowledge, each through a two-flop 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingress.state"]
+from = ["u_ingress.flush_req"]
 to = ["u_loader.u_request_sync.stage"]
-reason = "flush request from the ingress state into the loader's two-flop synchronizer"
+reason = "flush request from its own ingress register into the loader's two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -40,7 +40,7 @@ done
 yosys -q -l "$build/cells.log" -p "$liberty opt_clean -purge; abc -g AND,OR,XOR,MUX SDFH*; opt_clean -purge;
   write_verilog -noattr $build/cells.v" > /dev/null 2>&1 ||
   fail "yosys could not build the cell models (see $build/cells.log)"
-models="$build/cells.v $root/sim/ICGx1_ASAP7_75t_L.sv $root/sim/ICGx4_ASAP7_75t_L.sv $root/rtl/macros/fakeram7_128x64.sv"
+models="$build/cells.v $root/sim/ICGx1_ASAP7_75t_L.sv $root/sim/ICGx4_ASAP7_75t_L.sv $root/sim/ICGx8DC_ASAP7_75t_L.sv $root/rtl/macros/fakeram7_128x64.sv"
 
 # broken copy for the negative check
 if [ -n "$break_mode" ]; then
