@@ -26,7 +26,8 @@ puts "cts: [llength $banks] bank clock pins set aside"
 
 # the gates of the parameter and pencil units hold about 5,000 registers
 # each, whose subtrees would be six levels deep. every gate is split into
-# copies of at most 24 registers placed among them, and each copy is the
+# copies of at most 24 registers within 16 um (width plus height) placed
+# among them, and each copy is the
 # strongest gate, ICGx8DC, which drives its registers without a subtree:
 # a gate and a subtree of up to 300 registers below it added about 100 ps
 # to the deepest branches (runs/cts_trials.rst).
@@ -38,7 +39,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach gate $gates {
-  set copies [split_clock_gate $gate 24]
+  set copies [split_clock_gate $gate 24 16.0]
   if {$copies > 0} {
     puts "cts: gate [$gate getName] split into $copies"
   }

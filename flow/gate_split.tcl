@@ -1,25 +1,26 @@
 # sinks {x y pin} cut in two at the median of the longer side of their
-# bounding box, again and again, until no part holds more than max_sinks.
-# the parts are compact and hold between about half and all of max_sinks.
-proc bisect_sinks {keyed max_sinks} {
-  if {[llength $keyed] <= $max_sinks} {
-    return [list $keyed]
-  }
+# bounding box, again and again, until no part holds more than max_sinks or
+# spans more than max_span (width plus height, in database units). the parts
+# are compact, so that a gate drives them within the clock slew limit.
+proc bisect_sinks {keyed max_sinks max_span} {
   set xs [lmap entry $keyed {lindex $entry 0}]
   set ys [lmap entry $keyed {lindex $entry 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $keyed] < 2 || ([llength $keyed] <= $max_sinks && $width + $height <= $max_span)} {
+    return [list $keyed]
+  }
   set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $keyed]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [bisect_sinks [lrange $sorted 0 [expr {$half - 1}]] $max_sinks] \
-            [bisect_sinks [lrange $sorted $half end] $max_sinks]]
+  return [concat [bisect_sinks [lrange $sorted 0 [expr {$half - 1}]] $max_sinks $max_span] \
+            [bisect_sinks [lrange $sorted $half end] $max_sinks $max_span]]
 }
 
 # split a clock gate with many sinks into one gate a cluster of sinks, so
 # that each gate drives its registers directly. the clusters come from
 # bisect_sinks, and every copy takes the gate's own clock, enable and test
 # enable.
-proc split_clock_gate {gate max_sinks} {
+proc split_clock_gate {gate max_sinks max_span_um} {
   set block [ord::get_db_block]
   set gclk [[$gate findITerm GCLK] getNet]
   set keyed {}
@@ -29,10 +30,10 @@ proc split_clock_gate {gate max_sinks} {
       lappend keyed [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
   }
-  if {[llength $keyed] <= $max_sinks} {
+  set clusters [bisect_sinks $keyed $max_sinks [ord::microns_to_dbu $max_span_um]]
+  if {[llength $clusters] < 2} {
     return 0
   }
-  set clusters [bisect_sinks $keyed $max_sinks]
 
   set master [lindex [get_lib_cells */[[$gate getMaster] getName]] 0]
   set base [regsub -all {[^A-Za-z0-9_]} [$gate getName] _]
