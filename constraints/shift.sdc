@@ -53,18 +53,16 @@ set_input_delay {*}$fe_outside -max 5000 -add_delay $test_inputs
 set_input_delay {*}$fe_outside -min 0 -add_delay $test_inputs
 
 # resets
-set reset_inputs [get_ports {rst_core_n rst_fe_n}]
-set reset_synchronizers [get_cells {*?sync_stage*}]
-# the reset ports assert at any time in both modes: a zero input delay marks them as constrained against their
-# own clock, as in the functional mode. a 5 ns budget would time the core reset's asynchronous entry into the
-# clk_fe synchronizer against the bound below, and its path through the output gating against a 5 ns output delay
-set_input_delay 0 -clock clk_core [get_ports rst_core_n]
-set_input_delay 0 -clock clk_fe [get_ports rst_fe_n]
-# the reset ports reach the asynchronous pins of the reset synchronizers, which keep sampling during shift,
-# so they are bounded by one core period as in the functional mode
-set_max_delay -ignore_clock_latency 1176 -from $reset_inputs -to $reset_synchronizers
-# release is resynchronized by the receiving domain, so removal is not timed
-set_false_path -hold -from $reset_inputs -to $reset_synchronizers
+# with test_mode high each domain takes its reset straight from its port, so in shift the resets are
+# ordinary inputs of their own clock and keep the port budget. their assertion into the reset
+# synchronizers is a recovery check within that budget
+set_input_delay {*}$core_outside -max 5000 [get_ports rst_core_n]
+set_input_delay {*}$core_outside -min 0 [get_ports rst_core_n]
+set_input_delay {*}$fe_outside -max 5000 [get_ports rst_fe_n]
+set_input_delay {*}$fe_outside -min 0 [get_ports rst_fe_n]
+# release at the reset synchronizers is resynchronized by the receiving domain, as in the functional
+# mode, so removal is not timed there. every other path from a reset port keeps its hold check
+set_false_path -hold -from [get_ports {rst_core_n rst_fe_n}] -to [get_cells {*?sync_stage*}]
 
 # clock domain crossings
 set fe_synchronizers [get_cells {*u_read_pointer_sync?stage* *u_ack_sync?stage* *u_core_rst_sync?stage*}]

@@ -1,6 +1,6 @@
 FLOW_BUILD ?= build/flow
 FLOW_THREADS := 4
-FLOW_ROUTE_THREADS := 8
+FLOW_ROUTE_THREADS := 12
 FLOW_FINAL ?= build/final
 FLOW_LANES ?= 2
 FLOW_SDC ?= constraints/func.sdc
