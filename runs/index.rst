@@ -20,6 +20,8 @@ run                    commit   stage reached   WNS (ps)    TNS (ps)   hold   ov
 `pass1`_               332c201  GDS             -0.4 (grt)  -0.4       +5.1   0         6      138,745 cells, 62.1% of the core
 `pass2`_               501f962  global route    +0.4        0          +8.0   0         n/a    136,488 cells
 `signoff_pass1`_       332c201  sign-off        -1.9        -1.9       met    n/a       0      func at SS; shift -4653 ps (reset)
+`pass3`_               9c67333  GDS             +1.7 (grt)  0          +9.9   0         0      132,813 cells, 62.2% of the core
+`signoff_pass3`_       9c67333  sign-off        -7.4        -22.7      +0.9   n/a       2      func at SS; shift -4478 ps (reset)
 =====================  =======  ==============  ==========  =========  =====  ========  =====  =====================================
 
 .. _synth_lanes: synth_lanes.rst
@@ -32,3 +34,5 @@ run                    commit   stage reached   WNS (ps)    TNS (ps)   hold   ov
 .. _pass1: pass1.rst
 .. _pass2: pass2.rst
 .. _signoff_pass1: signoff_pass1.rst
+.. _pass3: pass3.rst
+.. _signoff_pass3: signoff_pass3.rst
