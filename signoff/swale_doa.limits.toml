@@ -68,3 +68,7 @@ macro_mw.fakeram7_128x64 = 3.0
 [[goal]]
 figure = "bench_max_detection_cycles"
 max = 64000
+
+[[goal]]
+figure = "die_area_um2"
+max = 37600
