@@ -8,7 +8,7 @@ set_clock_uncertainty -hold 10 [get_clocks {clk_core clk_fe}]
 
 # scan_en is high in shift mode, so chain flops take their scan inputs and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
-# test_mode is high in shift mode, so each domain takes its reset straight from its port
+# test_mode is high in shift mode, so each reset port is sampled by its domain's first reset hold flop
 set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads
@@ -53,9 +53,8 @@ set_input_delay {*}$fe_outside -max 5000 -add_delay $test_inputs
 set_input_delay {*}$fe_outside -min 0 -add_delay $test_inputs
 
 # resets
-# with test_mode high each domain takes its reset straight from its port, so in shift the resets are
-# ordinary inputs of their own clock and keep the port budget. their assertion into the reset
-# synchronizers is a recovery check within that budget
+# with test_mode high the reset ports are ordinary inputs of their own clock and keep the port budget.
+# their assertion into the reset synchronizers is a recovery check within that budget
 set_input_delay {*}$core_outside -max 5000 [get_ports rst_core_n]
 set_input_delay {*}$core_outside -min 0 [get_ports rst_core_n]
 set_input_delay {*}$fe_outside -max 5000 [get_ports rst_fe_n]

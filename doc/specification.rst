@@ -637,7 +637,13 @@ reset on one edge. The domain's internal reset therefore rises after the
 second edge following the port's assertion and falls after the fourth edge
 following its release (the fifth if the first synchronizer flop misses the
 release). No other flop has an asynchronous reset, because ASAP7's scan flops
-have none. In test mode the internal reset is taken straight from the port.
+have none. In test mode the first ordinary flop samples the port directly, so
+the reset is a synchronous input of its domain and the synchronizer's
+asynchronous stage is bypassed. The internal reset then rises after the second
+edge following the port's assertion, as in the functional mode, and falls after
+the second edge following its release. No path runs from a reset port to an
+output port or into the other domain in either mode, which keeps the shift
+mode's 5 ns port budgets apart.
 
 The other domain's reset crosses as a level through a three-flop synchronizer
 and acts on an edge of the receiving domain. Either reset clears the FIFO from
@@ -671,15 +677,25 @@ until the read side leaves the flush.
 The ingress holds its flush state machine in the cleared state while its
 reset is seen, so the request stays up through the reset and the handshake
 runs during it. A second ``rst_fe_n`` that comes within about seven clk_fe
-edges of the end of the first finds the previous acknowledgement still up and
-clears the write pointer at once. The loader's flush then rises no later than
-the cleared pointer arrives in RTL timing, but with the synchronizers'
-uncertainty the pointer can arrive one clk_core cycle ahead of the flush, and
-the loader can take one stale entry in that cycle, which the flush then
-drops. Whether a stale one-beat configuration packet taken so would be applied
-is not shown, and this case is open. Two resets 0 to 14 clk_fe edges apart
-were simulated in Icarus with the right reports, but no beats were sent in the
-window.
+edges of the end of the first finds the acknowledgement of the previous flush
+still up, possibly before the loader has seen the request fall. The ingress
+therefore clears the write pointer only while it sees the acknowledgement and
+the request has been up at each of the last three clk_fe edges. By then the
+request has reached the loader even when a synchronizer flop takes it one edge
+late, so the loader holds its read side and clears its read pointer before the
+cleared write pointer arrives, and it never takes a stale entry. In a single
+flush the acknowledgement comes later than that and the handshake keeps the
+times of the table. After a repeated reset the write pointer is cleared at
+most four clk_fe edges after the request rises, well within the minimum reset
+length, so ``in_ready`` reopens as after a single reset.
+
+The front-end unit bench applies a second reset of either domain or of both at
+a random point of each clk_core cycle from eight clk_fe cycles before the end
+of the first to 14 after it, and each reset at each half clk_core period of
+the four clk_fe cycles after a FIFO write, with records in flight. It runs
+once with the design's synchronizers and once with one-bit synchronizers that
+take a change one edge late at random, and checks every FIFO entry that the
+loader takes against the beats written since the last clear.
 
 Front-end reset alone
 ~~~~~~~~~~~~~~~~~~~~~

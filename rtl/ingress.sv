@@ -29,6 +29,7 @@ module ingress (
   flush_state_t state;
   flush_state_t state_next;
   logic         flush_request;
+  logic [2:0]   request_age;
 
   logic core_rst_sync;
   logic ack_sync;
@@ -116,8 +117,16 @@ module ingress (
     end
   end
 
+  // a reset that comes while the acknowledgement of the previous flush is still up finds it high at
+  // once. the write pointer is therefore cleared only after the request has also been up for three
+  // clk_fe edges, by which time the loader has seen it and holds its read side, so the cleared pointer
+  // never reaches an open read side.
+  always_ff @(posedge clk) begin
+    request_age <= {request_age[1:0], flush_request};
+  end
+
   assign flush_req = flush_request;
-  assign fifo_clear = flush_req && ack_sync;
+  assign fifo_clear = flush_req && ack_sync && &request_age;
   assign open = ((state == RUN) || (state == TAIL)) && !any_rst;
 
   // port handshake

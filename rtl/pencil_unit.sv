@@ -1393,11 +1393,30 @@ module pencil_unit
   always_ff @(posedge gclk) begin
     if (response && (state == LEAST || state == HESS || state == QR_LEFT)) begin
       cos_r <= rsp_c;
-      sin_r <= rsp_s;
     end
     if (response && state == QR_LEFT) begin
       rot_c[qr_k] <= rsp_c;
-      rot_s[qr_k] <= rsp_s;
+    end
+  end
+
+  // the sines are reset although every rotation writes its sine before using it. the mapped select
+  // and negation of the m2 operand could otherwise carry an unknown sine into other operations in
+  // four-state gate-level simulation.
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      sin_r <= '0;
+      for (int k = 0; k < 3; k++) begin
+        rot_s[k] <= '0;
+      end
+    end else begin
+      if (response && (state == LEAST || state == HESS || state == QR_LEFT)) begin
+        sin_r <= rsp_s;
+      end
+      for (int k = 0; k < 3; k++) begin
+        if (response && state == QR_LEFT && qr_k == 2'(k)) begin
+          rot_s[k] <= rsp_s;
+        end
+      end
     end
   end
 

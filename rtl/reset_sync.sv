@@ -17,12 +17,13 @@ module reset_sync (
     end
   end
 
-  // two ordinary flops so that assertion also reaches the domain on a clock edge
+  // two ordinary flops so that assertion also reaches the domain on a clock edge. in test mode the
+  // first one samples the port directly, so the reset is a synchronous input of its domain there and
+  // no path runs from a reset port to an output or into the other domain's synchronizer
   always_ff @(posedge clk) begin
-    hold_stage <= {hold_stage[0], sync_stage[1]};
+    hold_stage <= {hold_stage[0], test_mode ? ~rst_n : sync_stage[1]};
   end
 
-  // test mode takes the reset straight from the port
-  assign rst = test_mode ? ~rst_n : hold_stage[1];
+  assign rst = hold_stage[1];
 
 endmodule

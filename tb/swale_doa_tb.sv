@@ -8,6 +8,8 @@ module swale_doa_tb;
   localparam int MIN_RESET_FE = 16;
   localparam int READY_EDGES = 6;
   localparam int RESET_EDGES = 2;
+  localparam int TEST_RELEASE_EDGES = 2;
+  localparam real EDGE_GUARD = 0.02;
   localparam int REOPEN_EDGES = 10;
   // rst_fe_n also drops packets still in the FIFO, so a cut waits this long for the loader to take
   // the previous packet, which can need more than 600 cycles while a detection rotates
@@ -169,6 +171,7 @@ module swale_doa_tb;
   event fe_sample;
   event core_sample;
   realtime fe_edge_time = 0.0;
+  realtime core_edge_time = 0.0;
 
   task automatic start_clocks();
     real core_phase;
@@ -180,6 +183,7 @@ module swale_doa_tb;
         #(core_phase);
         forever begin
           clk_core = 1'b1;
+          core_edge_time = $realtime;
           #(core_period / 2.0);
           clk_core = 1'b0;
           #(core_period / 2.0 - SAMPLE_LEAD);
@@ -219,14 +223,30 @@ module swale_doa_tb;
     #(HOLD);
   endtask
 
+  // A reset port edge that falls on a clock edge would hide a combinational path from the reset to
+  // an output, so every reset edge is kept EDGE_GUARD away from both clocks.
+  function automatic bit near_edge(realtime last, real period);
+    realtime since = $realtime - last;
+    return since < EDGE_GUARD || since > period - EDGE_GUARD;
+  endfunction
+
+  task automatic clear_of_edges();
+    while (near_edge(fe_edge_time, FE_PERIOD) || near_edge(core_edge_time, core_period)) begin
+      #(EDGE_GUARD);
+    end
+  endtask
+
   // reset monitors
   int core_reset_edges = 0;
   int core_reset_fe_edges = 0;
   int fe_reset_edges = 0;
+  int fe_release_edges = 0;
+  int core_release_edges = 0;
 
   always @(posedge clk_fe) begin
     fe_cycle <= fe_cycle + 1;
     fe_reset_edges <= rst_fe_n ? 0 : fe_reset_edges + 1;
+    fe_release_edges <= rst_fe_n ? fe_release_edges + 1 : 0;
     core_reset_fe_edges <= rst_core_n ? 0 : core_reset_fe_edges + 1;
   end
 
@@ -242,8 +262,8 @@ module swale_doa_tb;
       if (fe_reset_edges >= RESET_EDGES && in_ready) begin
         fail($sformatf("in_ready high %0d clk_fe edges into rst_fe_n", fe_reset_edges + 1));
       end
-      if (test_mode && !rst_fe_n && in_ready) begin
-        fail("in_ready high with rst_fe_n low in test mode");
+      if (test_mode && rst_fe_n && fe_release_edges < TEST_RELEASE_EDGES && in_ready) begin
+        fail($sformatf("in_ready high %0d clk_fe edges after rst_fe_n rose in test mode", fe_release_edges));
       end
       if (core_reset_fe_edges >= READY_EDGES && in_ready) begin
         fail($sformatf("in_ready high %0d clk_fe edges after rst_core_n", core_reset_fe_edges + 1));
@@ -395,6 +415,7 @@ module swale_doa_tb;
   always @(posedge clk_core) begin
     core_cycle <= core_cycle + 1;
     core_reset_edges <= rst_core_n ? 0 : core_reset_edges + 1;
+    core_release_edges <= rst_core_n ? core_release_edges + 1 : 0;
   end
 
   always @(core_sample) begin
@@ -406,8 +427,8 @@ module swale_doa_tb;
         fail($sformatf("report withdrawn or changed while out_ready was low: had %s, now valid %0d %s",
                        describe(held_report[64], held_report[63:0]), out_valid, describe(out_last, out_data)));
       end
-      if (test_mode && !rst_core_n && out_valid) begin
-        fail("out_valid high with rst_core_n low in test mode");
+      if (test_mode && rst_core_n && core_release_edges < TEST_RELEASE_EDGES && out_valid) begin
+        fail($sformatf("out_valid high %0d clk_core edges after rst_core_n rose in test mode", core_release_edges));
       end
       if (core_reset_edges >= RESET_EDGES && out_valid) begin
         fail($sformatf("out_valid high %0d clk_core edges into rst_core_n", core_reset_edges + 1));
@@ -422,6 +443,26 @@ module swale_doa_tb;
     held_valid = out_valid && !out_ready;
     held_report = {out_last, out_data};
     reset_seen = !rst_core_n;
+  end
+
+  // output edges in test mode
+  // In test mode the resets are synchronous inputs, so the outputs may change only at an edge of their
+  // own clock. A change at a reset port's edge shows a combinational path from that port.
+  int fe_falls_open = 0;
+  int core_falls_offered = 0;
+
+  always @(in_ready) begin
+    if (checking && test_mode && $realtime != fe_edge_time) begin
+      fail($sformatf("in_ready changed to %0d off a clk_fe edge in test mode (rst_fe_n %0d, rst_core_n %0d)",
+                     in_ready, rst_fe_n, rst_core_n));
+    end
+  end
+
+  always @(out_valid, out_data, out_last) begin
+    if (checking && test_mode && $realtime != core_edge_time) begin
+      fail($sformatf("out_valid, out_data or out_last changed off a clk_core edge in test mode (rst_fe_n %0d, rst_core_n %0d)",
+                     rst_fe_n, rst_core_n));
+    end
   end
 
   // egress ready
@@ -577,11 +618,15 @@ module swale_doa_tb;
       fe_align();
       #(real'(random_below(600)) * 0.001);
     end
+    clear_of_edges();
+    if (checking && front_end && in_ready) fe_falls_open++;
+    if (checking && core && out_valid) core_falls_offered++;
     if (core) rst_core_n = 1'b0;
     if (front_end) rst_fe_n = 1'b0;
     if (front_end) in_valid = 1'b0;
     repeat (fe_cycles) @(posedge clk_fe);
     #(HOLD + real'(random_below(600)) * 0.001);
+    clear_of_edges();
     if (core) rst_core_n = 1'b1;
     if (front_end) rst_fe_n = 1'b1;
   endtask
@@ -593,6 +638,7 @@ module swale_doa_tb;
     checking = 1'b1;
     repeat (2) @(posedge clk_fe);
     #(HOLD + real'(random_below(600)) * 0.001);
+    clear_of_edges();
     rst_core_n = 1'b1;
     rst_fe_n = 1'b1;
     idle_fe(8);
@@ -602,6 +648,10 @@ module swale_doa_tb;
     wait_reports();
     if (expected.size() != 0) begin
       fail($sformatf("%0d expected reports never came", expected.size()));
+    end
+    if (test_mode && (fe_falls_open == 0 || core_falls_offered == 0)) begin
+      fail($sformatf("output edge check not exercised: rst_fe_n fell %0d times with in_ready high, rst_core_n %0d times with out_valid high",
+                     fe_falls_open, core_falls_offered));
     end
     $display("run %s: %0d beats accepted, %0d reports, %0d detections, %0d clk_core cycles, in_ready reopened within %0d clk_fe edges",
              test, beats_accepted, reports_accepted, detections_done, core_cycle, longest_reopen);
@@ -772,6 +822,44 @@ module swale_doa_tb;
       end
     end
 
+    // both with a report held at the port and in_ready high
+    ready_mode = READY_LOW;
+    push_segment(SEG_FIRST);
+    send_segment(SEG_FIRST);
+    while (!out_valid) @(posedge clk_core);
+    wait_core(20);
+    reset_pulse(1'b1, 1'b1, MIN_RESET_FE, 1'b1);
+    flush_expected();
+    ready_mode = READY_RANDOM;
+
+    push_segment(SEG_AFTER_CUT);
+    send_segment(SEG_AFTER_CUT);
+    wait_reports();
+  endtask
+
+  // a second reset 0 to 14 clk_fe cycles after the first, while a packet sent after the first is in flight
+  task automatic run_repeat_reset();
+    ready_mode = READY_RANDOM;
+    for (int gap = 0; gap < 15; gap++) begin
+      bit aborted;
+      int packet = packet_first(SEG_SHORT) + gap;
+      bit first_core = gap % 4 == 1 || gap % 4 == 3;
+      bit first_front = gap % 4 != 1;
+      bit second_core = gap % 4 >= 2;
+      bit second_front = gap % 4 != 2;
+      reset_pulse(first_core, first_front, MIN_RESET_FE, 1'b1);
+      push_groups(SEG_SHORT, gap, 1, 1'b1);
+      fork
+        send_range(packet, 0, beat_count(packet), aborted);
+        begin
+          repeat (gap) @(posedge clk_fe);
+          #(real'(random_below(1000)) * 0.001 * FE_PERIOD);
+          reset_pulse(second_core, second_front, MIN_RESET_FE, 1'b0);
+        end
+      join
+      wait_reports();
+    end
+
     push_segment(SEG_AFTER_CUT);
     send_segment(SEG_AFTER_CUT);
     wait_reports();
@@ -905,6 +993,7 @@ module swale_doa_tb;
       "core_reset": run_core_reset();
       "fe_reset": run_fe_reset();
       "both_reset": run_both_reset();
+      "repeat_reset": run_repeat_reset();
       "first_access": run_first_access();
       default: fail($sformatf("unknown test %s", test));
     endcase

@@ -51,7 +51,7 @@ done
 
 cases=$root/tests/cases
 inputs="$root/doc/interface.rst $root/sim/ICGx1_ASAP7_75t_L.sv $rtl_dir/macros/fakeram7_128x64.sv
-        $cases/beats.hex $cases/packets.hex $cases/reports.hex"
+        $cases/beats.hex $cases/packets.hex $cases/reports.hex $cases/segments.hex"
 if [ -n "$netlist" ]; then
   inputs="$inputs $netlist"
 else
@@ -66,6 +66,27 @@ reset_cycles=$(tr '\n' ' ' < "$root/doc/interface.rst" \
   | grep -o 'held low *for at least [0-9]* clk_fe cycles' | grep -o '[0-9][0-9]*' | head -1)
 if [ -z "$reset_cycles" ]; then
   fail "no minimum reset length found in doc/interface.rst"
+  finish
+fi
+
+# detections of the core_traffic segment, an order 3 and then an order 4, so every rotation register
+# is written and read
+segment=core_traffic
+fields=$(grep -E "^[0-9a-fA-F]{28} // $segment\$" "$cases/segments.hex" | head -1 | cut -c 1-28)
+if [ -z "$fields" ]; then
+  fail "no $segment segment in $cases/segments.hex"
+  finish
+fi
+field() {
+  printf '%d' "0x$(echo "$fields" | cut -c "$1")"
+}
+segment_detections=$(field 1-4)
+segment_reports=$(field 5-8)
+segment_first_report=$(field 9-12)
+segment_packets=$(field 17-20)
+segment_first_packet=$(field 21-24)
+if [ "${segment_detections:-0}" -lt 1 ] || [ "${segment_reports:-0}" -lt 1 ] || [ "${segment_packets:-0}" -lt 1 ]; then
+  fail "the $segment segment has no detections"
   finish
 fi
 
@@ -153,14 +174,17 @@ run() {
 
 run idle_ready_low +out_ready=0 +idle=1000
 
-# The netlist runs at about 80 clk_core cycles a second, so a detection would take over four
-# minutes and the netlist runs stay idle.
 if [ "$mode" = rtl ]; then
-  run traffic +out_ready=1 +idle=500 +send=2 \
+  run traffic +out_ready=1 +idle=500 +send=2 +expected_reports=1 \
     +beats="$cases/beats.hex" +packets="$cases/packets.hex" +reports="$cases/reports.hex"
 else
   run idle_ready_high +out_ready=1 +idle=1000
 fi
+
+# The netlist runs at about 80 clk_core cycles a second, so this run takes about ten minutes there.
+run detections +out_ready=1 +idle=200 +send="$segment_packets" +first_packet="$segment_first_packet" \
+  +first_report="$segment_first_report" +expected_reports="$segment_reports" +detections="$segment_detections" \
+  +beats="$cases/beats.hex" +packets="$cases/packets.hex" +reports="$cases/reports.hex"
 
 echo "total $(( $(date +%s) - start )) s"
 finish

@@ -11,7 +11,7 @@ module xstate_tb;
   localparam int PACKET_CAPACITY = 1024;
   localparam int REPORT_CAPACITY = 1024;
   localparam int ERROR_LIMIT = 20;
-  localparam int BEAT_TIMEOUT = 2000;
+  localparam int BEAT_TIMEOUT = 40000;
 
   // in_ready and out_valid are low from the second edge of their clock after the port reset
   // falls, so the checks start there rather than at the release
@@ -71,6 +71,10 @@ module xstate_tb;
   int idle_cycles = 500;
   int ready_value = 1;
   int send_packets = 0;
+  int first_packet = 0;
+  int first_report = 0;
+  int expected_reports = -1;
+  int expected_detections = 1;
   int report_limit = 40000;
   string beat_file = "";
   string packet_file = "";
@@ -98,7 +102,7 @@ module xstate_tb;
   int beats_sent = 0;
   int reports_seen = 0;
   int report_mismatches = 0;
-  bit detection_done = 1'b0;
+  int detections_seen = 0;
 
   task automatic fail(string message);
     errors++;
@@ -166,17 +170,22 @@ module xstate_tb;
   // reports, compared with the vectors while traffic flows
   always @(posedge clk_core) begin
     if (out_valid === 1'b1 && out_ready === 1'b1) begin
-      if (report_file != "") begin
-        if ({out_last, out_data} !== report_memory[reports_seen][64:0]) begin
+      if (expected_reports >= 0 && reports_seen >= expected_reports) begin
+        report_mismatches++;
+        fail($sformatf("report %0d is %b %h, beyond the %0d expected", reports_seen, out_last, out_data,
+                       expected_reports));
+      end else if (report_file != "") begin
+        if ({out_last, out_data} !== report_memory[first_report + reports_seen][64:0]) begin
           report_mismatches++;
           fail($sformatf("report %0d is %b %h, expected %b %h", reports_seen, out_last, out_data,
-                         report_memory[reports_seen][64], report_memory[reports_seen][63:0]));
+                         report_memory[first_report + reports_seen][64],
+                         report_memory[first_report + reports_seen][63:0]));
         end
       end
       $display("report %0d: %h last %b", reports_seen, out_data, out_last);
       reports_seen++;
       if (out_last === 1'b1) begin
-        detection_done = 1'b1;
+        detections_seen++;
       end
     end
   end
@@ -212,6 +221,50 @@ module xstate_tb;
     end
   endtask
 
+  // Words are copied out before the test, because Icarus gives $isunknown of a memory word with a
+  // computed index as 1.
+  function automatic bit packets_loaded();
+    logic [47:0] packet;
+    logic [128:0] beat;
+    int first;
+    int count;
+    if (first_packet < 0 || first_packet + send_packets > PACKET_CAPACITY) begin
+      return 1'b0;
+    end
+    for (int p = first_packet; p < first_packet + send_packets; p++) begin
+      packet = packet_memory[p];
+      if ($isunknown(packet)) begin
+        return 1'b0;
+      end
+      first = int'(packet[31:0]);
+      count = int'(packet[47:32]);
+      if (count < 1 || first + count > BEAT_CAPACITY) begin
+        return 1'b0;
+      end
+      for (int b = first; b < first + count; b++) begin
+        beat = beat_memory[b];
+        if ($isunknown(beat)) begin
+          return 1'b0;
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit reports_loaded();
+    logic [96:0] report;
+    if (report_file == "" || first_report < 0 || first_report + expected_reports > REPORT_CAPACITY) begin
+      return 1'b0;
+    end
+    for (int r = first_report; r < first_report + expected_reports; r++) begin
+      report = report_memory[r];
+      if ($isunknown(report[64:0])) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   initial begin
     int first;
     int count;
@@ -226,6 +279,10 @@ module xstate_tb;
     void'($value$plusargs("idle=%d", idle_cycles));
     void'($value$plusargs("out_ready=%d", ready_value));
     void'($value$plusargs("send=%d", send_packets));
+    void'($value$plusargs("first_packet=%d", first_packet));
+    void'($value$plusargs("first_report=%d", first_report));
+    void'($value$plusargs("expected_reports=%d", expected_reports));
+    void'($value$plusargs("detections=%d", expected_detections));
     void'($value$plusargs("report_limit=%d", report_limit));
     void'($value$plusargs("beats=%s", beat_file));
     void'($value$plusargs("packets=%s", packet_file));
@@ -236,6 +293,20 @@ module xstate_tb;
     end
     if (report_file != "") begin
       $readmemh(report_file, report_memory);
+    end
+
+    // vectors that did not load leave unknown entries, which stop the run here
+    if (send_packets > 0 && !packets_loaded()) begin
+      $display("XSTATE ERROR: packets %0d to %0d not in %s", first_packet, first_packet + send_packets - 1,
+               packet_file);
+      $display("XSTATE RESULT FAIL");
+      $finish;
+    end
+    if (expected_reports > 0 && !reports_loaded()) begin
+      $display("XSTATE ERROR: reports %0d to %0d not in %s", first_report,
+               first_report + expected_reports - 1, report_file);
+      $display("XSTATE RESULT FAIL");
+      $finish;
     end
     out_ready = ready_value[0];
 
@@ -258,7 +329,7 @@ module xstate_tb;
     if (send_packets > 0) begin
       out_ready = 1'b1;
       accepted = 1'b1;
-      for (int p = 0; p < send_packets && accepted; p++) begin
+      for (int p = first_packet; p < first_packet + send_packets && accepted; p++) begin
         first = int'(packet_memory[p][31:0]);
         count = int'(packet_memory[p][47:32]);
         for (int b = 0; b < count && accepted; b++) begin
@@ -266,14 +337,19 @@ module xstate_tb;
         end
       end
       waited = 0;
-      while (accepted && !detection_done && waited < report_limit) begin
+      while (accepted && detections_seen < expected_detections && waited < report_limit) begin
         wait_core(1);
         waited++;
       end
-      if (accepted && !detection_done) begin
-        fail($sformatf("no last report within %0d clk_core cycles of the last beat", report_limit));
+      if (accepted && detections_seen < expected_detections) begin
+        fail($sformatf("%0d of %0d detections reported within %0d clk_core cycles of the last beat",
+                       detections_seen, expected_detections, report_limit));
       end
+      $display("last report %0d clk_core cycles after the last beat", waited);
       wait_core(50);
+      if (expected_reports >= 0 && reports_seen != expected_reports) begin
+        fail($sformatf("%0d reports, expected %0d", reports_seen, expected_reports));
+      end
     end
 
     $display("checked %0d clk_core cycles from %0t ps and %0d clk_fe cycles from %0t ps",
@@ -281,8 +357,8 @@ module xstate_tb;
     $display("unknown samples: in_ready %0d, out_valid %0d, out_last %0d, out_data %0d, scan_out %0d",
              unknown_in_ready, unknown_out_valid, unknown_out_last, unknown_out_data, unknown_scan_out);
     $display("ready or valid high during reset: %0d", busy_in_reset);
-    $display("beats sent %0d, reports %0d, report mismatches %0d", beats_sent, reports_seen,
-             report_mismatches);
+    $display("beats sent %0d, reports %0d, report mismatches %0d, detections %0d", beats_sent, reports_seen,
+             report_mismatches, detections_seen);
     if (errors == 0) begin
       $display("XSTATE RESULT PASS");
     end else begin

@@ -434,15 +434,17 @@ module front_tb;
     end
   end
 
-  // no transfer into logic in reset, and in_ready falls within three edges of the core reset
+  // no transfer into logic in reset, and in_ready falls within three edges of the core reset, four
+  // with the random synchronizers, whose core reset can arrive an edge late
   int core_reset_edges = 0;
+  int ready_fall_edges = $test$plusargs("random_sync") ? 4 : 3;
 
   always @(posedge clk_fe) begin
     if (fe_armed && in_valid && in_ready && (rst_fe || u_ingress.core_rst_sync)) begin
       fail("beat accepted during reset");
     end
-    if (fe_armed && core_reset_edges >= 3 && in_ready) begin
-      fail("in_ready still high three edges after the core reset");
+    if (fe_armed && core_reset_edges >= ready_fall_edges && in_ready) begin
+      fail($sformatf("in_ready still high %0d edges after the core reset", ready_fall_edges));
     end
     core_reset_edges = rst_core ? core_reset_edges + 1 : 0;
   end
@@ -475,6 +477,39 @@ module front_tb;
       fail($sformatf("front end saw the read pointer jump from %b to %b while open", previous_read_gray, u_fifo.read_gray_sync));
     end
     previous_read_gray = u_fifo.read_gray_sync;
+  end
+
+  // FIFO contents, sampled just before each edge: the loader may take only a beat written since the
+  // last write-side clear and not yet taken, in order
+  logic [128:0] fifo_model [$];
+  bit fifo_model_on = 1'b0;
+  int fifo_reads = 0;
+
+  always @(posedge clk_fe) begin
+    #(2 * FE_HALF - 50);
+    if (fe_armed && core_armed) begin
+      if (fifo_clear) begin
+        fifo_model.delete();
+        fifo_model_on = 1'b1;
+      end else if (fifo_write && fifo_model_on) begin
+        fifo_model.push_back(fifo_wdata);
+      end
+    end
+  end
+
+  always @(posedge clk_core) begin
+    #(2 * CORE_HALF - 50);
+    if (fifo_model_on && fifo_valid && fifo_ready) begin
+      fifo_reads++;
+      if (fifo_model.size() == 0) begin
+        fail($sformatf("loader took stale FIFO entry %h, nothing written since the last clear", fifo_data));
+      end else begin
+        if (fifo_data !== fifo_model[0]) begin
+          fail($sformatf("loader took FIFO entry %h, expected %h", fifo_data, fifo_model[0]));
+        end
+        void'(fifo_model.pop_front());
+      end
+    end
   end
 
   // helpers
@@ -556,6 +591,79 @@ module front_tb;
 
   int pool_pointer;
   int reset_cycles = MIN_RESET_CYCLES;
+
+  task automatic hold_reset(input bit front, input bit core, input int delay);
+    #(delay);
+    if (front) begin
+      rst_fe_n = 1'b0;
+      tx_queue.delete();
+    end
+    if (core) begin
+      rst_core_n = 1'b0;
+      config_thr = 8'h20;
+      config_cap = 3'd6;
+    end
+    #(reset_cycles * 2 * FE_HALF);
+    if (front) rst_fe_n = 1'b1;
+    if (core) rst_core_n = 1'b1;
+  endtask
+
+  // two resets, the second starting offset ps after the first ends (earlier when negative), with
+  // records sent from the end of the first
+  task automatic reset_pair(input int first, input int second, input int offset);
+    int length;
+    length = reset_cycles * 2 * FE_HALF;
+    void_in_flight(first != 0);
+    fork
+      hold_reset(first != 1, first != 0, 0);
+      hold_reset(second != 1, second != 0, length + offset);
+      begin
+        #(length + 1);
+        void_in_flight(second != 0);
+        for (int i = 0; i < 2; i++) begin
+          push_pool(next_pool % POOL_MAX);
+          pool_fate[next_pool % POOL_MAX] = MAY;
+          pool_config_known[next_pool % POOL_MAX] = 1'b0;
+          next_pool++;
+        end
+      end
+    join
+    for (int i = 0; i < 2; i++) begin
+      push_pool(next_pool % POOL_MAX);
+      next_pool++;
+    end
+    check_first_access(first == 0 && second == 0 ? 7 : 9);
+    wait_quiet();
+    check_fates();
+    if (next_pool >= POOL_MAX - 6) begin
+      clear_pool();
+    end
+  endtask
+
+  // one reset whose edge comes offset ps after a write to the FIFO
+  task automatic reset_after_write(input int kind, input int offset);
+    for (int i = 0; i < 2; i++) begin
+      push_pool(next_pool % POOL_MAX);
+      next_pool++;
+    end
+    wait_fe($urandom_range(0, 12));
+    do begin
+      @(posedge clk_fe);
+    end while (!fifo_write);
+    #(offset);
+    void_in_flight(kind != 0);
+    hold_reset(kind != 1, kind != 0, 0);
+    for (int i = 0; i < 2; i++) begin
+      push_pool(next_pool % POOL_MAX);
+      next_pool++;
+    end
+    check_first_access(kind == 0 ? 7 : 9);
+    wait_quiet();
+    check_fates();
+    if (next_pool >= POOL_MAX - 6) begin
+      clear_pool();
+    end
+  endtask
 
   initial begin
     int sizes_file;
@@ -752,6 +860,36 @@ module front_tb;
       end
     end
     $display("%t reset sweep: done", $time);
+
+    // A second reset at a random point of each clk_core cycle from 8 clk_fe cycles before the end of
+    // the first to 14 after it puts its edge in every cycle of the first one's flush handshake,
+    // including the tail in which the acknowledgement is still up. Kinds are 0 front end, 1 core, 2 both.
+    scenario = "repeated resets";
+    clear_pool();
+    for (int first = 0; first < 3; first++) begin
+      for (int second = 0; second < 3; second++) begin
+        int earliest;
+        earliest = (first == second || first == 2 || second == 2) ? 1 : -8 * 2 * FE_HALF;
+        for (int offset = earliest; offset <= 14 * 2 * FE_HALF; offset += 2 * CORE_HALF) begin
+          reset_pair(first, second, offset + $urandom_range(0, 2 * CORE_HALF - 1));
+        end
+      end
+    end
+    $display("%t repeated resets: done", $time);
+
+    // each reset at each clk_core half period of the four clk_fe cycles after a FIFO write, which
+    // covers the write pointer's crossing and the read pointer's return
+    scenario = "pointer crossing";
+    clear_pool();
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset < 8 * FE_HALF; offset += CORE_HALF) begin
+        reset_after_write(kind, offset + $urandom_range(0, CORE_HALF - 1));
+      end
+    end
+    $display("%t pointer crossing: done", $time);
+    if (fifo_reads == 0) begin
+      fail("FIFO model saw no read");
+    end
 
     if (errors == 0 && reports > 0) begin
       $display("front_tb: %0d reports checked", reports);

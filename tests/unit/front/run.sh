@@ -8,10 +8,11 @@ build=${BUILD:-$root/build/front/unit}
 seeds=${SEEDS:-"1 2 3"}
 # CORRUPT=1 flips one expected value in every bench, which must then fail
 corrupt=${CORRUPT:-0}
+jobs=${JOBS:-2}
 mkdir -p "$build"
 
 rtl="$root/rtl/swale_pkg.sv $root/rtl/clock_gate.sv $root/sim/ICGx1_ASAP7_75t_L.sv
-     $root/rtl/sync_bits.sv $root/rtl/reset_sync.sv $root/rtl/async_fifo.sv $root/rtl/ingress.sv
+     $root/rtl/reset_sync.sv $root/rtl/async_fifo.sv $root/rtl/ingress.sv
      $root/rtl/loader_transform.sv $root/rtl/loader.sv $root/rtl/egress.sv"
 
 status=0
@@ -34,11 +35,15 @@ record() {
 python3 "$here/check_model.py" > "$build/check_model.log" 2>&1
 record check_model "$build/check_model.log"
 
-for bench in front_tb egress_tb; do
-  verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+# front_tb_random is front_tb with one-bit synchronizers that take a change an edge late at random
+for bench in front_tb front_tb_random egress_tb; do
+  top=${bench%_random}
+  sync=$root/rtl/sync_bits.sv
+  [ "$bench" = front_tb_random ] && sync=$here/sync_bits_random.sv
+  verilator --binary --timing --assert -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
     --timescale 1ps/1ps --x-initial unique --x-assign unique \
-    --top-module "$bench" -Mdir "$build/$bench.obj" -o "$bench" \
-    $rtl "$here/$bench.sv" > "$build/$bench.build.log" 2>&1 || {
+    --top-module "$top" -Mdir "$build/$bench.obj" -o "$bench" \
+    $rtl "$sync" "$here/$top.sv" > "$build/$bench.build.log" 2>&1 || {
       echo "FAIL $bench (build)"
       tail -20 "$build/$bench.build.log"
       status=1
@@ -48,13 +53,14 @@ for bench in front_tb egress_tb; do
   for seed in $seeds; do
     run="$build/$bench.$seed"
     mkdir -p "$run"
-    if [ "$bench" = front_tb ]; then
+    if [ "$top" = front_tb ]; then
       flag=""
       [ "$corrupt" = 1 ] && flag="--corrupt"
       python3 "$here/vectors.py" "$run" --seed "$seed" $flag > /dev/null || status=1
     fi
     plus=""
     [ "$corrupt" = 1 ] && plus="+corrupt"
+    [ "$bench" = front_tb_random ] && plus="$plus +random_sync"
     (cd "$run" && "$build/$bench.obj/$bench" +verilator+rand+reset+2 +verilator+seed+"$seed" +cases=16 $plus > "$run/sim.log" 2>&1)
     record "$bench seed $seed" "$run/sim.log"
   done
