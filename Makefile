@@ -35,10 +35,13 @@ bench:
 signoff-front:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
-signoff-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.odb
+signoff-early: gpl
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/gpl.odb
 
-ci: signoff-front check-floorplan signoff-early
+# the front checks run beside the flow, which stops at global placement
+ci:
+	$(MAKE) --no-print-directory -j 2 signoff-front gpl
+	$(MAKE) --no-print-directory check-floorplan signoff-early
 
 # own checks of the final layout: Vt mix, utilization and outline
 check-final: final

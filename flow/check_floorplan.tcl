@@ -30,7 +30,7 @@ set core [$floorplan getCoreArea]
 set utilization [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
 check [expr {abs($utilization - 53.0) <= 3.0}] [format "floorplan utilization %.1f%% (53 +- 3)" $utilization]
 
-read_db $build/place.odb
+read_db $build/gpl.odb
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
@@ -113,6 +113,8 @@ foreach bterm [$block getBTerms] {
     set ok [expr {[$box xMin] == [$die xMin]}]
   } elseif {[regexp {^out_} $name]} {
     set ok [expr {[$box xMax] == [$die xMax]}]
+  } elseif {$name eq "clk_core"} {
+    set ok [expr {[$box yMin] == [$die yMin] && abs([$box xCenter] - [$die xCenter]) <= [ord::microns_to_dbu 1.0]}]
   } else {
     set ok [expr {[$box yMin] == [$die yMin] && [$box xMin] >= $channel_left && [$box xMax] <= $channel_right}]
   }
@@ -127,8 +129,38 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-check [expr {[llength $wrong] == 0}] "pin sides: ingress west, egress east, clocks, resets and test south below the channel[expr {[llength $wrong] ? " (wrong: [lrange $wrong 0 9])" : ""}]"
+check [expr {[llength $wrong] == 0}] "pin sides: ingress west, egress east, clk_core south at the middle, reset and test south below the channel[expr {[llength $wrong] ? " (wrong: [lrange $wrong 0 9])" : ""}]"
 check $layers_ok "signal pins on M7 or below"
+
+# units in their strips: loader and front end west of the channel, lanes,
+# store and sequencer in it, parameter, pencil and egress east of it
+if {[llength $column_x] == 2} {
+  set east_column_right [[[lindex [dict get $columns [lindex $column_x 1]] 0] getBBox] xMax]
+  foreach {strip patterns low high} [list \
+      west {u_loader.* u_fifo.* u_ingress.*} [$core xMin] $channel_left \
+      channel {gen_lane* u_store.* u_sweep_seq.*} $channel_left $channel_right \
+      east {u_param.* u_pencil.* u_egress.*} $channel_right [$core xMax]] {
+    set inside 0
+    set members 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+          incr members
+          set x [[$inst getBBox] xCenter]
+          if {$x >= $low && $x <= $high} {
+            incr inside
+          }
+          break
+        }
+      }
+    }
+    set share [expr {$members ? 100.0 * $inside / $members : 0.0}]
+    check [expr {$members > 0 && $share >= 98.0}] [format "%s strip holds %d of %d cells of its units (%.1f%%, 98%% at least)" $strip $inside $members $share]
+  }
+}
 
 # layers
 check [expr {[$block getMaxRoutingLayer] <= 7 && [$block getMaxRoutingLayer] > 0}] "signal routing up to M[$block getMaxRoutingLayer] (M7 at most)"

@@ -29,6 +29,9 @@ export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
+# register arrays and state machines keep the RTL's register names
+export SYNTH_CANONICALIZE_TCL = $(dir $(DESIGN_CONFIG))synth_registers.tcl
+
 # the largest array is the 128 x 48 reciprocal square root table, which maps
 # to logic like the other tables and delay lines
 export SYNTH_MEMORY_MAX_BITS = 8192

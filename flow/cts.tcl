@@ -4,6 +4,7 @@ source [file dirname [info script]]/slvt_share.tcl
 source [file dirname [info script]]/scan.tcl
 source [file dirname [info script]]/gate_split.tcl
 source [file dirname [info script]]/clock_balance.tcl
+source [file dirname [info script]]/scan_order.tcl
 load_stage place
 set block [ord::get_db_block]
 
@@ -167,6 +168,11 @@ foreach port {clk_core clk_fe} {
 detailed_placement
 global_connect
 
+# scan chains by clock leaf. successive flops under different leaves see the
+# skew between the leaves, which hold repair covered with a buffer at nearly
+# every scan input on pass 3 (runs/scan_order.rst).
+order_scan_chains
+
 # port budgets now count from the built tree
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -195,10 +201,12 @@ report_checks -path_delay max -group_path_count 2 -format full_clock_expanded
 report_checks -path_delay min -group_path_count 2 -format full_clock_expanded -scenes FF
 
 # repair at the slow corner for setup and at the fast one for hold. the
-# margin covers the banks' inputs, which need about 50 ps of hold.
+# 10 ps margin covers the difference between estimated and extracted wires.
+# at 15 ps, the direct scan hops within one leaf (about 14 ps of slack at
+# FF) took some 5,000 buffers on the pass 3 tree.
 repair_design
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 15 -max_buffer_percent 15 -verbose
+repair_timing -hold -hold_margin 10 -max_buffer_percent 15 -verbose
 set swapped [limit_slvt 0.25]
 puts "cts: $swapped SLVT cells returned to LVT to hold the share at 25%"
 detailed_placement

@@ -18,14 +18,14 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_
 
 export FLOW_BUILD FLOW_PLATFORM_DIR FLOW_SDC FLOW_THREADS FLOW_FINAL
 
-.PHONY: platform synth floorplan macros pins pdn place ir-floorplan check-floorplan cts grt route final gds views
+.PHONY: platform synth floorplan macros pins pdn gpl place ir-floorplan check-floorplan cts grt route final gds views
 
 platform:
-	@$(FLOW_STAGE) platform $(FLOW_STAMPS) "flow/setup_platform.sh $(FLOW_HOME)/platforms/asap7/config.mk" \
+	@$(FLOW_STAGE) platform $(FLOW_STAMPS) "flow/setup_platform.sh flow/icg_clock_pin.py $(FLOW_HOME)/platforms/asap7/config.mk" \
 	  "$(FLOW_PLATFORM_DIR)" -- flow/setup_platform.sh $(FLOW_PLATFORM_DIR)
 
 synth: platform
-	@$(FLOW_STAGE) synth $(FLOW_STAMPS) "$(FLOW_STAMPS)/platform.hash flow/config.mk $(FLOW_RTL_FILES) $(FLOW_SDC)" \
+	@$(FLOW_STAGE) synth $(FLOW_STAMPS) "$(FLOW_STAMPS)/platform.hash flow/config.mk flow/synth_registers.tcl $(FLOW_RTL_FILES) $(FLOW_SDC)" \
 	  "LANES=$(FLOW_LANES) DONT_USE=$(FLOW_DONT_USE)" -- \
 	  sh -c 'rm -rf $(FLOW_ORFS_WORK) && \
 	    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -58,20 +58,26 @@ pdn: pins
 	@$(FLOW_STAGE) pdn $(FLOW_STAMPS) "$(FLOW_STAMPS)/pins.hash flow/setup.tcl flow/pdn.tcl" "" -- \
 	  openroad -threads $(FLOW_THREADS) -exit -no_init flow/pdn.tcl
 
-place: pdn
-	@$(FLOW_STAGE) place $(FLOW_STAMPS) "$(FLOW_STAMPS)/pdn.hash flow/setup.tcl flow/place.tcl flow/slvt_share.tcl flow/scan.tcl" "" -- \
+# global placement with the scan swap and stitching, where continuous
+# integration stops, then timing repair and legalization
+gpl: pdn
+	@$(FLOW_STAGE) gpl $(FLOW_STAMPS) "$(FLOW_STAMPS)/pdn.hash flow/setup.tcl flow/gpl.tcl flow/scan.tcl $(FLOW_SDC)" "" -- \
+	  openroad -threads $(FLOW_THREADS) -exit -no_init flow/gpl.tcl
+
+place: gpl
+	@$(FLOW_STAGE) place $(FLOW_STAMPS) "$(FLOW_STAMPS)/gpl.hash flow/setup.tcl flow/place.tcl flow/slvt_share.tcl $(FLOW_SDC)" "" -- \
 	  openroad -threads $(FLOW_THREADS) -exit -no_init flow/place.tcl
 
 ir-floorplan: pdn
 	@$(FLOW_STAGE) ir_floorplan $(FLOW_STAMPS) "$(FLOW_STAMPS)/pdn.hash flow/setup.tcl flow/ir_floorplan.tcl" "" -- \
 	  openroad -threads $(FLOW_THREADS) -exit -no_init flow/ir_floorplan.tcl
 
-check-floorplan: place
-	@$(FLOW_STAGE) check_floorplan $(FLOW_STAMPS) "$(FLOW_STAMPS)/place.hash $(FLOW_STAMPS)/floorplan.hash flow/check_floorplan.tcl flow/slvt_share.tcl flow/scan.tcl" "" -- \
+check-floorplan: gpl
+	@$(FLOW_STAGE) check_floorplan $(FLOW_STAMPS) "$(FLOW_STAMPS)/gpl.hash $(FLOW_STAMPS)/floorplan.hash flow/check_floorplan.tcl flow/slvt_share.tcl flow/scan.tcl" "" -- \
 	  openroad -threads $(FLOW_THREADS) -exit -no_init flow/check_floorplan.tcl
 
 cts: place
-	@$(FLOW_STAGE) cts $(FLOW_STAMPS) "$(FLOW_STAMPS)/place.hash flow/setup.tcl flow/cts.tcl flow/gate_split.tcl flow/slvt_share.tcl flow/scan.tcl" "" -- \
+	@$(FLOW_STAGE) cts $(FLOW_STAMPS) "$(FLOW_STAMPS)/place.hash flow/setup.tcl flow/cts.tcl flow/gate_split.tcl flow/scan_order.tcl flow/slvt_share.tcl flow/scan.tcl" "" -- \
 	  openroad -threads $(FLOW_THREADS) -exit -no_init flow/cts.tcl
 
 grt: cts

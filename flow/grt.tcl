@@ -18,7 +18,10 @@ global_route -congestion_iterations 100 -congestion_report_file $build/grt_conge
 
 # repair with global-route parasitics
 estimate_parasitics -global_routing
-repair_design
+# routed wires came out 1.3 to 2.2 times the estimate on the nets that broke
+# the slew limit after routing on pass 3, mostly on M2 to M4, so repair here
+# keeps 20% of the limit in hand
+repair_design -slew_margin 20
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -max_buffer_percent 15 -verbose
 set swapped [limit_slvt 0.25]

@@ -13,10 +13,12 @@ set column_edges [lsort -real -unique $column_edges]
 set channel_left [lindex $column_edges 1]
 set channel_right [lindex $column_edges end-1]
 
-# clk_core enters at the middle of the channel's south end, the shortest way
-# to the root of its tree
-set channel_centre [expr {($channel_left + $channel_right) / 2}]
-place_pin -pin_name clk_core -layer M5 -location [list $channel_centre 0] -pin_size {0.024 0.084} -force_to_die_boundary
+# clk_core enters at the middle of the south edge. most of its registers lie
+# in the parameter and pencil units east of the banks, and the middle keeps
+# the longest branch of the tree to half the core's width.
+set die [$block getDieArea]
+set die_centre [expr {round(([ord::dbu_to_microns [$die xMin]] + [ord::dbu_to_microns [$die xMax]]) / 2 / 0.054) * 0.054}]
+place_pin -pin_name clk_core -layer M5 -location [list $die_centre 0] -pin_size {0.024 0.084} -force_to_die_boundary
 
 set_io_pin_constraint -region left:* -pin_names [get_ports {in_* clk_fe rst_fe_n}]
 set_io_pin_constraint -region right:* -pin_names [get_ports out_*]

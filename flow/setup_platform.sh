@@ -20,4 +20,12 @@ if find "$target_dir" -name 'fakeram_256x64*' | grep -q .; then
   exit 1
 fi
 
+# the kit's LEF gives V1 a spacing of 18 nm only, so the router can drop a
+# via onto an M1 finger of the big clock gate's CLK pin corner to corner with
+# the cell's own V1 (23 nm in the design rules). the gate is reached on its
+# M2 strap instead.
+for lef in "$target_dir"/lef/asap7sc7p5t_28_L_1x_220121a.lef "$target_dir"/lef/asap7sc7p5t_28_SL_1x_220121a.lef; do
+  python3 "$(dirname "$0")/icg_clock_pin.py" "$lef"
+done
+
 echo "setup_platform: $target_dir"
