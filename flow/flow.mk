@@ -1,5 +1,5 @@
 FLOW_BUILD ?= build/flow
-FLOW_THREADS := 4
+FLOW_THREADS := 8
 FLOW_ROUTE_THREADS := 12
 FLOW_FINAL ?= build/final
 FLOW_LANES ?= 2
