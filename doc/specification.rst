@@ -839,53 +839,52 @@ with its signal pins on the west edge in M4, so the eight banks take
 computes this from the synthesized netlist. The height is rounded to a whole
 number of row pairs (0.54 um) and the width to sites (0.054 um). The die adds
 a 2.16 um ring for the pins. The figures below are those of the floorplan and
-macro stages on the netlist of commit 59f0f16 at ``LANES`` = 2.
+macro stages of run pass4 (commit 00dd9ef, ``LANES`` = 2).
+
+The eight banks stand in two columns of four, centred vertically, two rows
+apart within a column, with their pin edges facing a central channel. The west
+column is mirrored about the y axis (MY) so that its pins face east, and the
+east column is unmirrored. The strips follow the data flow. The lanes, the
+store and the sweep sequencer use the banks in every cycle and fill the
+channel. The ingress, the FIFO and the loader lie in a strip west of the west
+column, next to the input pins. The parameter unit, which each lane reaches
+once a pair through registered buses, and the pencil unit and the egress lie
+east of the east column, next to the output pins.
+
+Each strip is sized from the area of its units with scan flops in place of the
+plain ones, at the mean utilization of the logic over the free core, so that
+the three strips are equally full.
 
 =====================================  ===================  ==================================
 Quantity                               Value                Derivation
 =====================================  ===================  ==================================
-cell area                              15,836.5 um2         122,358 standard cells
-core area needed                       35,332 um2           (15,836.5 + 2,889.2) / 0.53
-core width by height                   230.04 by 153.36 um  1.5:1, rounded (35,279 um2)
-utilization                            53.1%                18,725.7 / 35,279
-die                                    234.36 by 157.68 um  core and the 2.16 um ring
-bank column height                     86.4 um              4 x 21.6 um
-margin above and below a column        33.5 um              (153.36 - 86.4) / 2
-width outside the two bank columns     196.6 um             230.04 - 2 x 16.72
-west region                            35.4 um              18% of that width
-east region                            31.5 um              16% of that width
-channel between the columns            129.7 um             the remaining 66%
-logic density outside the banks        48.9%                15,836.5 / (35,279 - 2,889.2)
+cell area                              15,994.0 um2         synthesized netlist
+core width by height                   230.85 by 153.90 um  1.5:1, rounded (35,528 um2)
+utilization                            53.2%                (15,994.0 + 2,889.2) / 35,528
+die                                    235.17 by 158.22 um  core and the 2.16 um ring (37,209 um2)
+logic area with scan flops             17,214.9 um2         each DFFHQN counted as its SDFH twin
+mean utilization of the free core      52.7%                17,214.9 / (35,528 - 2,889.2)
+ingress, FIFO and loader               1,693.9 um2          strip of 20.8 um plus the 2 um halo
+lanes, store and sequencer             3,774.2 um2          46.5 um plus a 2 um halo each side
+parameter, pencil and egress           11,746.9 um2         the 124.1 um east of the east column
 =====================================  ===================  ==================================
 
-The eight banks stand in two columns of four, placed flush and centred
-vertically, with their pin edges facing a central channel. The west column is
-mirrored about the y axis (MY) so that its pins face east, and the east column
-is unmirrored. The width outside the columns is shared in fixed proportions,
-18% west and 16% east, which came from the plan's cell counts. The ingress, the
-FIFO and the loader lie west of the west column, and the pencil unit and the
-egress east of the east column. The channel holds the bank select, the lanes,
-the parameter unit, the sequencer and the hold buffers that the SRAM inputs
-need, about five on each of the 73 inputs of a bank, 2,920 in all. Every bank
-has a 2 um halo.
-
-The shares no longer match the synthesized units. The west units take
-1,454 um2 of the 5,424 um2 west of the west column (27%), while the pencil unit
-and the egress take 5,013 um2, more than the 4,828 um2 east of the east
-column. The channel units take about 9,370 um2 of its 19,898 um2 (47%). The
-flow sets no placement regions, so part of the pencil unit will be placed in
-the channel.
+The west strip and the channel are placement regions whose members are found
+by instance name. Global placement keeps each unit inside its region, and the
+parameter, pencil and egress units, which belong to no region, take the core
+outside both. Neither region holds a bank, because global placement counts no
+fixed macro inside a region. The regions are removed once global placement
+is done, so that repair, hold and clock buffers, which belong to no group,
+are legalized beside the cells that they serve. Every bank has a 2 um halo.
 
 A pocket above or below a column that is narrower than 15 um would trap logic
 that then routes around the banks, so a soft blockage keeps global placement
 out of it, and repair buffers may still use it. At the synthesized size both
 pockets are 33.5 um high, so they get no blockage and hold ordinary logic.
 
-The read data pins of a bank lie in the lowest 9.1 um of the macro. The
-longest planned read path therefore starts at the bottom bank of a column,
-43 um below the middle of the core, and runs 65 um across to the middle of the
-channel, where the select is placed, and on to a lane beside it, about 110 um
-in all.
+``clk_core`` enters at the middle of the south edge. Most of its registers lie
+in the parameter and pencil units east of the banks, and the middle keeps the
+longest branch of the tree to half the core's width.
 
 ============  ================================================  ======
 Edge          Pins                                              Count
@@ -894,9 +893,10 @@ west          ``in_data``, ``in_valid``, ``in_last``,           133
               ``in_ready``, ``clk_fe``, ``rst_fe_n``
 east          ``out_data``, ``out_valid``, ``out_last``,        67
               ``out_ready``
-south         ``clk_core``, ``rst_core_n``, ``test_mode``,      20
-              ``scan_en``, ``scan_in``, ``scan_out``, within
-              the channel less 5 um at each side
+south         ``clk_core`` at the middle of the edge, and       20
+              ``rst_core_n``, ``test_mode``, ``scan_en``,
+              ``scan_in``, ``scan_out`` within the channel
+              less 5 um at each side
 ============  ================================================  ======
 
 Pins are placed on M4 on the west and east edges and on M5 on the south edge,
