@@ -8,6 +8,8 @@ VERILATOR_FLAGS = --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-styl
 all: bench
 
 include flow/flow.mk
+include flow/handoff.mk
+include tests/gate/bank_map.mk
 
 # reference model and vectors
 vectors:

@@ -16,3 +16,5 @@ lanes, and synthesizes to 122,366 cells.
   per frame cycle, generated from the model
 - `Design review <design_review.html>`_: the failing cases found in the plan
   and the design, and their fixes
+- `Integration <integration.html>`_: hand-off views, pins, clocks, port
+  budgets, resets, scan, power and routing over the block
