@@ -390,6 +390,8 @@ module swale_doa_tb;
       fail($sformatf("report %0d mismatch in%s: got %s, expected %s", reports_accepted, fields,
                      describe(last, data), describe(item.last, item.data)));
     end
+    $display("REPORT %0d cycle %0d got %0d %016h expected %0d %016h", reports_accepted, core_cycle,
+             last, data, item.last, item.data);
 
     if (last) begin
       detections_done++;
@@ -403,6 +405,7 @@ module swale_doa_tb;
                          data[15:0], interval, item.interval));
         end
       end
+      $display("DETECTION %04h cycle %0d interval %0d model %0d", data[15:0], core_cycle, interval, item.interval);
       last_report_cycle = core_cycle;
     end
   endtask
@@ -958,6 +961,7 @@ module swale_doa_tb;
     test_mode = 1'($test$plusargs("test_mode"));
     random_state = 32'h9e3779b9 ^ (seed * 32'h85ebca6b);
     if (random_state == 0) random_state = 32'h1;
+    $display("RUN test %s seed %0d core period %0.3f ns test_mode %0d", test, seed, core_period, test_mode);
 
     $readmemh("tests/cases/beats.hex", beat_memory);
     $readmemh("tests/cases/packets.hex", packet_memory);
