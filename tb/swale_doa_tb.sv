@@ -996,7 +996,12 @@ module swale_doa_tb;
       "backpressure": run_backpressure();
       "core_reset": run_core_reset();
       "fe_reset": run_fe_reset();
-      "both_reset": run_both_reset();
+      "both_reset": begin
+        run_both_reset();
+        if (!test_mode) begin
+          run_repeat_reset();
+        end
+      end
       "repeat_reset": run_repeat_reset();
       "first_access": run_first_access();
       default: fail($sformatf("unknown test %s", test));
