@@ -9,6 +9,7 @@ module swale_doa_tb;
   localparam int READY_EDGES = 6;
   localparam int RESET_EDGES = 2;
   localparam int TEST_RELEASE_EDGES = 2;
+  localparam int FUNC_RELEASE_EDGES = 4;
   localparam real EDGE_GUARD = 0.02;
   localparam int REOPEN_EDGES = 10;
   // rst_fe_n also drops packets still in the FIFO, so a cut waits this long for the loader to take
@@ -264,6 +265,9 @@ module swale_doa_tb;
       end
       if (test_mode && rst_fe_n && fe_release_edges < TEST_RELEASE_EDGES && in_ready) begin
         fail($sformatf("in_ready high %0d clk_fe edges after rst_fe_n rose in test mode", fe_release_edges));
+      end
+      if (!test_mode && rst_fe_n && fe_release_edges < FUNC_RELEASE_EDGES && in_ready) begin
+        fail($sformatf("in_ready high %0d clk_fe edges after rst_fe_n rose", fe_release_edges));
       end
       if (core_reset_fe_edges >= READY_EDGES && in_ready) begin
         fail($sformatf("in_ready high %0d clk_fe edges after rst_core_n", core_reset_fe_edges + 1));
