@@ -18,7 +18,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_
 
 export FLOW_BUILD FLOW_PLATFORM_DIR FLOW_SDC FLOW_THREADS FLOW_FINAL
 
-.PHONY: platform synth floorplan macros pins pdn gpl place ir-floorplan check-floorplan cts grt route final gds views
+.PHONY: platform synth floorplan macros pins pdn gpl place ir-floorplan check-floorplan cts grt route eco final gds views
 
 platform:
 	@$(FLOW_STAGE) platform $(FLOW_STAMPS) "flow/setup_platform.sh flow/icg_clock_pin.py $(FLOW_HOME)/platforms/asap7/config.mk" \
@@ -89,8 +89,20 @@ route: grt
 	@$(FLOW_STAGE) route $(FLOW_STAMPS) "$(FLOW_STAMPS)/grt.hash flow/setup.tcl flow/route.tcl" "threads=$(FLOW_ROUTE_THREADS)" -- \
 	  openroad -threads $(FLOW_ROUTE_THREADS) -exit -no_init flow/route.tcl
 
-final: route
-	@$(FLOW_STAGE) final $(FLOW_STAMPS) "$(FLOW_STAMPS)/route.hash flow/setup.tcl flow/final.tcl" "$(FLOW_FINAL)" -- \
+# post-route repair in three sessions, because extraction rewrites the wires
+# that the router reads. a route step that stops on a pin without access
+# point lists the net in eco_stuck_nets.txt and runs once more without that
+# net's wires.
+eco: route
+	@$(FLOW_STAGE) eco $(FLOW_STAMPS) "$(FLOW_STAMPS)/route.hash flow/setup.tcl flow/eco.tcl flow/slvt_share.tcl $(FLOW_SDC)" "threads=$(FLOW_ROUTE_THREADS)" -- \
+	  sh -c 'FLOW_ECO_STEP=extract openroad -threads $(FLOW_ROUTE_THREADS) -exit -no_init flow/eco.tcl && \
+	    FLOW_ECO_STEP=repair openroad -threads $(FLOW_ROUTE_THREADS) -exit -no_init flow/eco.tcl && \
+	    { FLOW_ECO_STEP=route openroad -threads $(FLOW_ROUTE_THREADS) -exit -no_init flow/eco.tcl || \
+	      { test -s $(FLOW_BUILD)/eco_stuck_nets.txt && \
+	        FLOW_ECO_STEP=route openroad -threads $(FLOW_ROUTE_THREADS) -exit -no_init flow/eco.tcl; }; }'
+
+final: eco
+	@$(FLOW_STAGE) final $(FLOW_STAMPS) "$(FLOW_STAMPS)/eco.hash flow/setup.tcl flow/final.tcl" "$(FLOW_FINAL)" -- \
 	  openroad -threads $(FLOW_THREADS) -exit -no_init flow/final.tcl
 
 gds: final
