@@ -22,6 +22,10 @@ run                    commit   stage reached   WNS (ps)    TNS (ps)   hold   ov
 `signoff_pass1`_       332c201  sign-off        -1.9        -1.9       met    n/a       0      func at SS; shift -4653 ps (reset)
 `pass3`_               9c67333  GDS             +1.7 (grt)  0          +9.9   0         0      132,813 cells, 62.2% of the core
 `signoff_pass3`_       9c67333  sign-off        -7.4        -22.7      +0.9   n/a       2      func at SS; shift -4478 ps (reset)
+`scan_order`_          9c67333  clock tree      +2.1        n/a        +14.4  n/a       n/a    8,588 hold buffers (11,845 before)
+`eco_trial`_           9c67333  ECO             -7.4        -22.6      +5.0   n/a       0      slew misses at SS 92 to 60
+`pass4`_               5b58ed0  GDS             -43 (grt)   -1,457     +9.3   0         0      124,070 cells, 60.5% of the core
+`signoff_pass4`_       5b58ed0  sign-off        -73.9       -2,982     -4.0   n/a       0      func at SS; shift met; IR 2.17%
 =====================  =======  ==============  ==========  =========  =====  ========  =====  =====================================
 
 .. _synth_lanes: synth_lanes.rst
@@ -36,3 +40,7 @@ run                    commit   stage reached   WNS (ps)    TNS (ps)   hold   ov
 .. _signoff_pass1: signoff_pass1.rst
 .. _pass3: pass3.rst
 .. _signoff_pass3: signoff_pass3.rst
+.. _scan_order: scan_order.rst
+.. _eco_trial: eco_trial.rst
+.. _pass4: pass4.rst
+.. _signoff_pass4: signoff_pass4.rst
