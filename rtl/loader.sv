@@ -216,7 +216,7 @@ module loader
   end
 
   always_ff @(posedge gclk) begin
-    if (state == HEADER) begin
+    if (rst || state == HEADER) begin
       sample_index <= 2'd0;
       payload_count <= 4'd0;
     end else if (shift_in) begin

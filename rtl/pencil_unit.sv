@@ -1057,9 +1057,30 @@ module pencil_unit
   assign read_m2 = read_m2_source == SOURCE_B ? 18'(rf_b) : read_m2_value;
 
   // store read port
-  assign pn_req = state == READ && read_slot == 4'd0 && read_word < 5'({order, 2'b00});
-  assign pn_bank = top_index[read_word[3:2]][2:0];
-  assign pn_addr = 7'(7'd34 * 7'(pn_slot)) + (top_index[read_word[3:2]][3] ? 7'd17 : 7'd0) + 7'd13 + 7'(read_word[1:0]);
+  // The request is registered from the cycle before its read slot, because the store's loader grant
+  // and write-data select of every bank depend on it within one cycle.
+  logic       request_first;
+  logic       request_next;
+  logic [4:0] request_word;
+  logic [3:0] request_index;
+  logic [1:0] request_offset;
+
+  assign request_first = state == ORDER && count != 5'd0;
+  assign request_next = state == READ && read_slot == 4'd8 && read_word + 5'd1 < 5'({order, 2'b00});
+  assign request_word = request_first ? 5'd0 : read_word + 5'd1;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      pn_req <= 1'b0;
+    end else begin
+      pn_req <= request_first || request_next;
+    end
+    request_index <= top_index[request_word[3:2]];
+    request_offset <= request_word[1:0];
+  end
+
+  assign pn_bank = request_index[2:0];
+  assign pn_addr = 7'(7'd34 * 7'(pn_slot)) + (request_index[3] ? 7'd17 : 7'd0) + 7'd13 + 7'(request_offset);
 
   // writes from the dot-product unit
   always_ff @(posedge gclk) begin
@@ -1473,7 +1494,7 @@ module pencil_unit
 
   // QR iterations
   always_ff @(posedge gclk) begin
-    if (state == HESS) begin
+    if (rst || state == HESS) begin
       iteration <= '0;
       prev_valid <= 1'b0;
     end
@@ -1493,7 +1514,7 @@ module pencil_unit
     if (state == QR_ADD && tick == 8'(order) + 8'd6) begin
       iteration <= iteration + 4'd1;
     end
-    if (state == QR_LEFT || state == QR_RIGHT) begin
+    if (!rst && (state == QR_LEFT || state == QR_RIGHT)) begin
       if (tick == 8'd43 && state == QR_LEFT) begin
         qr_k <= 3'(qr_k) == order - 3'd2 ? 2'd0 : qr_k + 2'd1;
       end
@@ -1675,6 +1696,8 @@ module pencil_unit
   always_ff @(posedge gclk) begin
     if (!rst) begin
       assert (!pn_req || pn_gnt);
+      assert (pn_req == (state == READ && read_slot == 4'd0 && read_word < 5'({order, 2'b00})));
+      assert (!pn_req || {request_index, request_offset} == {top_index[read_word[3:2]], read_word[1:0]});
       assert (!(read_issue_valid && dot_valid && (dot_kind == KIND_DIV || dot_kind == KIND_SQRT)));
       if (state == HESS || state == QR_LEFT) begin
         assert (response == (tick == 8'd34));
