@@ -152,16 +152,23 @@ proc balance_clock {port rounds first_step_ps {cap_ps 1e9}} {
       }
       set previous ""
       if {$target - $mean >= $step} {
-        set location [[[ord::get_db_block] findInst [regsub {/[^/]*$} [lindex $load_pins 0] {}]] getLocation]
-        set x [ord::dbu_to_microns [lindex $location 0]]
-        set y [ord::dbu_to_microns [lindex $location 1]]
+        # the buffer that drives a group of registers stands at their
+        # centre and is as strong as a tree leaf. on pass 4 a BUFx8 at the
+        # group's first register gave 70 ps of clock slew at TT at the far
+        # registers of an ingress leaf. the other buffers drive only the
+        # next buffer or the gate, beside it.
+        set sum_x 0
+        set sum_y 0
         set pins {}
         foreach name $load_pins {
           lappend pins [sta::find_pin $name]
+          set location [[[ord::get_db_block] findInst [regsub {/[^/]*$} $name {}]] getLocation]
+          incr sum_x [lindex $location 0]
+          incr sum_y [lindex $location 1]
         }
-        # the buffer next to a group of registers drives them, the rest only
-        # the next buffer or the gate
-        set cell [expr {$kind eq "registers" && [llength $load_pins] > 4 ? "BUFx8_ASAP7_75t_SL" : "BUFx2_ASAP7_75t_SL"}]
+        set x [ord::dbu_to_microns [expr {$sum_x / [llength $load_pins]}]]
+        set y [ord::dbu_to_microns [expr {$sum_y / [llength $load_pins]}]]
+        set cell [expr {$kind eq "registers" && [llength $load_pins] > 4 ? "BUFx12_ASAP7_75t_SL" : "BUFx2_ASAP7_75t_SL"}]
         set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins $pins \
           -location [list $x $y] -buffer_name clock_delay_${port}_${index}]
         set load_pins [list [sta::get_full_name $buffer]/A]

@@ -78,15 +78,19 @@ if {$step eq "repair"} {
     }
   }
 
-  # repair, with the global route kept open for the nets that change. on a
-  # routed block the estimate keeps the extracted parasitics and gives only
-  # the edited nets global-route values. without it the repair times those
-  # nets without wires, and setup repair then finds nothing to do.
+  # repair, with the global route kept open for the nets that change. the
+  # first slew and capacitance repair reads the extracted parasitics. on
+  # pass 3, after the global-route estimate, it found 8 of the 60 nets that
+  # sign-off listed over the slew limit, whose estimates were 40 to 72% of
+  # their routed slew. setup and hold repair then time the edited nets from
+  # the estimate, since without wires setup repair finds nothing to do.
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_global_routing_layer_adjustment M2-M7 0.25
   global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 10 -verbose
+  report_eco extracted_repair
   estimate_parasitics -global_routing
-  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  repair_design -slew_margin 20 -cap_margin 10 -verbose
   repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
   repair_timing -hold -hold_margin 5 -max_buffer_percent 2 -verbose
   set swapped [limit_slvt 0.25]
