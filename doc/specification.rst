@@ -922,9 +922,11 @@ M5         macro grid over each bank  0.12 um      1.08 um
 The macro grid crosses the banks' horizontal M4 supply pins and connects up
 to M6. The V6 and V8 via arrays use an explicit cut pitch, because the default
 arrays break the cut spacing rules. Each rail has its own 50 um bump lattice,
-the two offset by 25 um, with a VDD and a VSS bump over each bank column. A
-bump is given to the IR analysis as source points on every M9 strap under its
-16 um pad.
+the two offset by 25 um and centred on the die. A bank column with no lattice
+bump of a rail over it gets that rail's bumps at its centre on each lattice row
+that it spans, and a lattice bump whose pad would overlap one of them moves
+onto the column. A bump is given to the IR analysis as source points on every
+M9 strap under its 16 um pad.
 
 The static drop is at most 2% of 0.7 V, 14 mV, on each rail, with 3 mW for
 each SRAM at one access per cycle. The eight SRAMs alone draw 24 mW, 34 mA at

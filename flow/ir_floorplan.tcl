@@ -53,16 +53,23 @@ foreach inst [$block getInsts] {
 
 # each rail has its own 50 um bump lattice, VSS offset by 25 um in both axes
 # from VDD and both centred on the die. a bank column without a bump of a
-# rail over it gets one at its centre.
+# rail over it gets that rail's bumps at its centre on the lattice rows that
+# it spans, and a lattice bump whose pad would overlap one of them is moved
+# onto the column. with one bump at the middle only, the far banks of the
+# west column dropped 1.94% at this stage.
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]
 set pad 16.0
 set pitch 50.0
 set bumps [dict create VDD {} VSS {}]
+set rows [dict create VDD {} VSS {}]
 foreach {net offset} {VDD -12.5 VSS 12.5} {
   set x0 [expr {fmod($die_width / 2 + $offset, $pitch)}]
   set y0 [expr {fmod($die_height / 2 + $offset, $pitch)}]
+  for {set y $y0} {$y < $die_height} {set y [expr {$y + $pitch}]} {
+    dict lappend rows $net $y
+  }
   for {set x $x0} {$x < $die_width} {set x [expr {$x + $pitch}]} {
     for {set y $y0} {$y < $die_height} {set y [expr {$y + $pitch}]} {
       if {$x >= $pad / 2 && $x <= $die_width - $pad / 2 && $y >= $pad / 2 && $y <= $die_height - $pad / 2} {
@@ -71,26 +78,47 @@ foreach {net offset} {VDD -12.5 VSS 12.5} {
     }
   }
 }
-set columns {}
+set columns [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    dict set columns [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
+    set left [ord::dbu_to_microns [$box xMin]]
+    set bottom [ord::dbu_to_microns [$box yMin]]
+    set top [ord::dbu_to_microns [$box yMax]]
+    if {[dict exists $columns $left]} {
+      lassign [dict get $columns $left] right low high
+      dict set columns $left [list $right [expr {min($low, $bottom)}] [expr {max($high, $top)}]]
+    } else {
+      dict set columns $left [list [ord::dbu_to_microns [$box xMax]] $bottom $top]
+    }
   }
 }
-set core [$block getCoreArea]
-set middle_y [expr {[ord::dbu_to_microns [expr {([$core yMin] + [$core yMax]) / 2}]]}]
 foreach net {VDD VSS} {
-  dict for {left right} $columns {
+  dict for {left span} $columns {
+    lassign $span right low high
     set covered 0
     foreach bump [dict get $bumps $net] {
       if {[lindex $bump 0] >= $left && [lindex $bump 0] <= $right} {
         set covered 1
       }
     }
-    if {!$covered} {
-      set y [expr {$net eq "VDD" ? $middle_y - $pitch / 4 : $middle_y + $pitch / 4}]
-      dict lappend bumps $net [list [expr {($left + $right) / 2}] $y]
+    if {$covered} {
+      continue
+    }
+    set x [expr {($left + $right) / 2}]
+    foreach y [dict get $rows $net] {
+      if {$y < $low || $y > $high} {
+        continue
+      }
+      set kept {}
+      foreach bump [dict get $bumps $net] {
+        lassign $bump bump_x bump_y
+        if {abs($bump_x - $x) >= $pad || abs($bump_y - $y) >= $pad} {
+          lappend kept $bump
+        }
+      }
+      lappend kept [list $x $y]
+      dict set bumps $net $kept
     }
   }
 }
