@@ -161,7 +161,13 @@ if {[llength $column_x] == 2} {
     set share [expr {$members ? 100.0 * $inside / $members : 0.0}]
     set figure [format "%s strip holds %d of %d cells of its units (%.1f%%" $strip $inside $members $share]
 
-    check [expr {$members > 0 && $share >= 98.0}] "$figure, 98% at least)"
+    # the east units belong to no region, and the pockets beside the west
+    # column are open to them, so their share is reported, not held
+    if {$strip eq "east"} {
+      check [expr {$members > 0}] "$figure, held by no region)"
+    } else {
+      check [expr {$members > 0 && $share >= 98.0}] "$figure, 98% at least)"
+    }
   }
 }
 

@@ -76,18 +76,13 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {$logic_area / (($core_right - $core_left) * $core_height - 8 * $bank_width * $bank_height)}]
+set west_width [expr {[unit_area $block $west_units] / ($utilization * $core_height) + $halo}]
+set channel_width [expr {[unit_area $block $channel_units] / ($utilization * $core_height)}]
 set column_height [expr {4 * $bank_height + 3 * $bank_gap}]
 set column_bottom [expr {$core_bottom + round(($core_height - $column_height) / 2 / 0.27) * 0.27}]
 if {$column_bottom < $core_bottom} {
   error "macros: core height $core_height um is below the column of $column_height um"
 }
-
-# the pockets above and below the west column belong to the west strip, so
-# that the front end, not the parameter unit, fills them. the strip west of
-# the column is narrowed by their area.
-set pocket_area [expr {($bank_width + 2 * $halo) * ($core_height - $column_height - 2 * $halo)}]
-set west_width [expr {([unit_area $block $west_units] / $utilization - $pocket_area) / $core_height + $halo}]
-set channel_width [expr {[unit_area $block $channel_units] / ($utilization * $core_height)}]
 set west_x [expr {$core_left + round($west_width / 0.054) * 0.054}]
 set east_x [expr {$west_x + $bank_width + round(($channel_width + 2 * $halo) / 0.054) * 0.054}]
 if {$east_x + $bank_width > $core_right - 40.0} {
@@ -109,7 +104,6 @@ foreach bank $banks {
 
 # keep-outs
 set pocket_limit 15.0
-set column_span [dict create]
 foreach column_x [list $west_x $east_x] {
   set placed_bottom $core_top
   set placed_top $core_bottom
@@ -122,7 +116,6 @@ foreach column_x [list $west_x $east_x] {
       set right [expr {[ord::dbu_to_microns [$box xMax]] + $halo}]
     }
   }
-  dict set column_span $column_x [list $placed_bottom $placed_top]
   foreach {low high} [list $core_bottom $placed_bottom $placed_top $core_top] {
     # a narrow pocket above or below a column traps logic that then routes
     # around the banks, so global placement stays out of pockets under 15 um.
@@ -137,28 +130,19 @@ foreach column_x [list $west_x $east_x] {
   }
 }
 
-# placement regions for the west strip with its pockets and for the
-# channel, each unit by its instance names. neither holds a bank, because
-# global placement does not count a fixed macro inside a region. the rest,
-# the parameter, pencil and egress units among it, is placed in the core
-# outside both. global placement keeps the members inside, and flow/gpl.tcl
-# removes the regions once it is done, so that repair and clock buffers,
-# which join no group, stay beside the cells they serve.
-set pocket_left [expr {$west_x - $halo}]
-set pocket_right [expr {$west_x + $bank_width + $halo}]
-lassign [dict get $column_span $west_x] placed_bottom placed_top
-set west_boxes [list \
-  [list $core_left $core_bottom $pocket_left $core_top] \
-  [list $pocket_left $core_bottom $pocket_right [expr {$placed_bottom - $halo}]] \
-  [list $pocket_left [expr {$placed_top + $halo}] $pocket_right $core_top]]
-set channel_boxes [list [list $pocket_right $core_bottom [expr {$east_x - $halo}] $core_top]]
-foreach {name units boxes} [list west $west_units $west_boxes channel $channel_units $channel_boxes] {
+# placement regions for the west strip and the channel, each unit by its
+# instance names. neither holds a bank, because global placement does not
+# count a fixed macro inside a region. the rest, the parameter, pencil and egress units among it,
+# is placed in the core outside both. global placement keeps the members
+# inside, and flow/gpl.tcl removes the regions once it is done, so that
+# repair and clock buffers, which join no group, stay beside the cells they
+# serve.
+foreach {name units left right} [list \
+    west $west_units $core_left [expr {$west_x - $halo}] \
+    channel $channel_units [expr {$west_x + $bank_width + $halo}] [expr {$east_x - $halo}]] {
   set region [odb::dbRegion_create $block $name]
-  foreach box $boxes {
-    lassign $box left bottom right top
-    odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
-      [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]
-  }
+  odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $core_bottom] \
+    [ord::microns_to_dbu $right] [ord::microns_to_dbu $core_top]
   set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
@@ -170,7 +154,7 @@ foreach {name units boxes} [list west $west_units $west_boxes channel $channel_u
       }
     }
   }
-  puts [format "macros: region %s of %d boxes, %d cells" $name [llength $boxes] $members]
+  puts [format "macros: region %s %.2f to %.2f um, %d cells" $name $left $right $members]
 }
 
 tapcell -distance 25 \
