@@ -839,7 +839,7 @@ with its signal pins on the west edge in M4, so the eight banks take
 computes this from the synthesized netlist. The height is rounded to a whole
 number of row pairs (0.54 um) and the width to sites (0.054 um). The die adds
 a 2.16 um ring for the pins. The figures below are those of the floorplan and
-macro stages of run pass5 (commit 60e60aa, ``LANES`` = 2).
+macro stages of run pass5 (commit 03204cc, ``LANES`` = 2).
 
 The eight banks stand in two columns of four, centred vertically, two rows
 apart within a column, with their pin edges facing a central channel. The west
@@ -853,9 +853,7 @@ east of the east column, next to the output pins.
 
 Each strip is sized from the area of its units with scan flops in place of the
 plain ones, at the mean utilization of the logic over the free core, so that
-the three strips are equally full. The pockets above and below the west column
-(the column's width and its halos) belong to the west strip, whose part west of
-the column is narrowed by their area.
+the three strips are equally full.
 
 =====================================  ===================  ==================================
 Quantity                               Value                Derivation
@@ -866,14 +864,13 @@ utilization                            53.2%                (16,001.0 + 2,889.2)
 die                                    235.17 by 158.22 um  core and the 2.16 um ring (37,209 um2)
 logic area with scan flops             17,222.5 um2         each DFFHQN counted as its SDFH twin
 mean utilization of the free core      52.8%                17,222.5 / (35,528 - 2,889.2)
-west column pockets                    1,283.8 um2          20.72 by 30.98 um above and below
-ingress, FIFO and loader               1,693.2 um2          pockets and a 12.5 um strip, 2 um halo
+ingress, FIFO and loader               1,693.2 um2          strip of 20.8 um plus the 2 um halo
 lanes, store and sequencer             3,774.2 um2          46.5 um plus a 2 um halo each side
-parameter, pencil and egress           11,755.1 um2         the 132.4 um east of the east column
+parameter, pencil and egress           11,755.1 um2         the 124.1 um east of the east column
 =====================================  ===================  ==================================
 
-The west strip with its two pockets and the channel are placement regions
-whose members are found by instance name. Global placement keeps each unit inside its region, and the
+The west strip and the channel are placement regions whose members are found
+by instance name. Global placement keeps each unit inside its region, and the
 parameter, pencil and egress units, which belong to no region, take the core
 outside both. Neither region holds a bank, because global placement counts no
 fixed macro inside a region. The regions are removed once global placement
@@ -883,8 +880,11 @@ are legalized beside the cells that they serve. Every bank has a 2 um halo.
 A pocket above or below a column that is narrower than 15 um would trap logic
 that then routes around the banks, so a soft blockage keeps global placement
 out of it, and repair buffers may still use it. At the synthesized size the
-pockets are 31 um high, so they get no blockage. Those of the west column hold
-front-end logic, and those of the east column hold logic of the east units.
+pockets are 33.5 um high, so they get no blockage and hold ordinary logic.
+The pockets beside the west column belong to neither region, so parameter-unit
+cells can fill them. A west region that also covered them (three boxes) let
+global placement put cells over the west banks, because the placer takes a
+region's bounding box and counts no fixed macro inside it.
 
 ``clk_core`` enters at the middle of the south edge. Most of its registers lie
 in the parameter and pencil units east of the banks, and the middle keeps the
@@ -955,8 +955,8 @@ run at the floorplan takes the SRAM power above and a logic power estimated at
 an input activity of 0.1, with the cells spread evenly over the rows, and
 checks the worst drop of each rail against 14 mV. The share of each level is
 read from the node voltages by layer in its voltage file. On the floorplan of run pass5
-(commit f8c4dc7) it reports a worst drop of 9.57 mV (1.37%) on VDD and
-7.74 mV (1.11%) on VSS, for 32.9 mW in all.
+it reports a worst drop of 9.49 mV (1.36%) on VDD and 7.02 mV (1.00%) on VSS,
+for 32.9 mW in all.
 
 
 Size
