@@ -26,12 +26,12 @@ reason = "scan chains are stitched after global placement; the RTL ties scan_out
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.read_gray", "u_fifo.write_gray", "u_fifo.write_binary[3]", "u_loader.flush_ack"]
-reason = "FIFO Gray pointers and the flush acknowledge, each through a two-flop synchronizer; synthesis shares the top bit of the binary and Gray write pointers"
+from = ["u_fifo.read_gray", "u_fifo.write_gray", "u_loader.flush_ack"]
+reason = "FIFO Gray pointers and the flush acknowledge, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingress.flush_req"]
+from = ["u_ingress.flush_request"]
 to = ["u_loader.u_request_sync.stage"]
 reason = "flush request from its own ingress register into the loader's two-flop synchronizer"
 
