@@ -512,9 +512,9 @@ Signal                Width   Meaning
 ``ld_addr``           7       address
 ``ld_wdata``          64      data
 ``ld_gnt``            1       granted in the same cycle, and the write is done
-``pn_req``            1       pencil read request
-``pn_bank``           3       bank
-``pn_addr``           7       address
+``pn_req``            1       pencil read request, from a register
+``pn_bank``           3       bank, from a register
+``pn_addr``           7       address, from the registered word and the slot
 ``pn_gnt``            1       granted in the same cycle
 ``pn_rvalid``         1       read data valid, 2 cycles after the grant
 ``pn_rdata``          64      read data
