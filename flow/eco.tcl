@@ -87,6 +87,30 @@ if {$step eq "repair"} {
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_global_routing_layer_adjustment M2-M7 0.25
   global_route -start_incremental
+
+  # clock leaves. sign-off holds clock-pin slew to 60 ps at TT, about 72 ps
+  # at SS on this tree, and repair_design leaves clock nets alone. a tree
+  # buffer whose pins read over 65 ps at SS becomes a BUFx24; on the pass 5
+  # tree these were clk_fe leaves that drive 10 to 13 ICGx8DC clock pins.
+  set clock_drivers {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max_rise] > 65.0} {
+      foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        lappend clock_drivers [get_cells -of_objects $driver]
+      }
+    }
+  }
+  set strongest [lindex [get_lib_cells */BUFx24_ASAP7_75t_SL] 0]
+  foreach cell [lsort -unique $clock_drivers] {
+    set master [get_property $cell ref_name]
+    if {[string match BUF* $master] && $master ne "BUFx24_ASAP7_75t_SL"} {
+      replace_cell $cell $strongest
+      puts "eco: clock driver [get_full_name $cell] $master to BUFx24_ASAP7_75t_SL"
+    } else {
+      puts "eco: clock driver [get_full_name $cell] ($master) over 65 ps at SS left as it is"
+    }
+  }
+
   repair_design -slew_margin 20 -cap_margin 10 -verbose
   report_eco extracted_repair
   estimate_parasitics -global_routing
