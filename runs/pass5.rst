@@ -36,3 +36,49 @@ The second attempt, on the synthesized netlist of 0b7e42c, placed with
 stopped in the tree stage once the register comparison had found its cause
 in synthesis, so that the layout and the RTL comparison come from one
 netlist.
+
+Stages
+------
+
+================  =============  ==============  ================================
+stage             time           WNS / hold      notes
+================  =============  ==============  ================================
+synthesis         312 s          n/a             124,002 cells, 18,765 um2, 16,895 flops
+global placement  1,998 s        -61.3 ps        before repair, ideal clocks
+placement         66 s           +0.8 ps         118,574 cells, 55.5%
+clock tree        502 s          +0.6 / +9.3 ps  1,601 hold buffers, 122,806 cells
+global route      685 s          +0.3 / +6.1 ps  0 overflow, 123,047 cells
+================  =============  ==============  ================================
+
+Global route now meets setup, where pass 4 lost 45 ps there on the pencil
+unit's bank request. Its worst path lies inside the parameter unit's
+multiplier::
+
+  Startpoint: u_param.operand_first[1]$_DFF_P_
+  Endpoint: u_param.first_low_second_low[23]$_DFF_P_
+                                    0.29   slack (MET)
+
+The floorplan check (make check-floorplan) passes with 0 misses on gpl.odb.
+The west strip holds all 8,477 cells of its units and the channel all 25,233.
+The east units hold 94.6% of their cells east of the channel, and the rest
+are parameter cells in the pockets beside the west column, as on pass 4.
+``signoff run --early`` on gpl.odb passes lock, placement, exceptions,
+constrained and sdc.
+
+Distances from flow/distances.tcl on place.odb, longest per bank over all
+eight banks:
+
+==========================================  =====================  =====================
+figure                                      pass 4                 pass 5
+==========================================  =====================  =====================
+bank read data to lane registers            74.7 to 114.0 um       75.1 to 111.4 um
+loader registers to bank write data         42.8 to 159.7 um       54.8 to 153.7 um
+==========================================  =====================  =====================
+
+The tree stage ordered the chains by leaf (15,324 of 16,857 hops within one
+leaf, 5,959 before) and inserted 1,601 hold buffers at a 10 ps margin.
+Balancing put 42 delay buffers on clk_core (target 306.7 ps) and 3 on clk_fe
+(190.8 ps). With placement parasitics at TT, the worst clock pin then read
+62.4 ps, at the ICGx8DC copies of the ingress and FIFO gates, whose clk_fe
+leaves drive 10 to 13 gate clock pins each. The ECO stage now gives such
+leaves a BUFx24 (commit 0cf1921).
