@@ -1,5 +1,7 @@
 PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/swale_doa.toml
+# a release run adds --record, which writes runs/signoff.csv
+SIGNOFF_ARGS ?=
 BENCH_BUILD = build/bench_top
 VERILATOR_FLAGS = --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style
 
@@ -54,7 +56,7 @@ check-final: final
 # fails if any of them failed.
 signoff: gds views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	sh tests/scan/run.sh $(FLOW_FINAL)/final.v || status=1; \
 	sh tests/xstate/run.sh || status=1; \
 	sh tests/xstate/run.sh $(FLOW_BUILD)/synth.v || status=1; \
