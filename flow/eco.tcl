@@ -113,6 +113,11 @@ if {$step eq "repair"} {
 
   repair_design -slew_margin 20 -cap_margin 10 -verbose
   report_eco extracted_repair
+
+  # the estimate needs a global route without pending changes, so the
+  # repaired nets are routed globally before it
+  global_route -end_incremental
+  global_route -start_incremental
   estimate_parasitics -global_routing
   repair_design -slew_margin 20 -cap_margin 10 -verbose
   repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
