@@ -78,12 +78,13 @@ if {$step eq "repair"} {
     }
   }
 
-  # repair, with the global route kept open for the nets that change. the
-  # first slew and capacitance repair reads the extracted parasitics. on
-  # pass 3, after the global-route estimate, it found 8 of the 60 nets that
-  # sign-off listed over the slew limit, whose estimates were 40 to 72% of
-  # their routed slew. setup and hold repair then time the edited nets from
-  # the estimate, since without wires setup repair finds nothing to do.
+  # repair on the extracted parasitics, with the global route kept open for
+  # the nets that change. on pass 3 the slew repair after a global-route
+  # estimate found 8 of the 60 nets that sign-off listed over the limit, whose
+  # estimates were 40 to 72% of their routed slew. on pass 5 that estimate
+  # stopped once the netlist had changed (EST-0005), and after a global route
+  # of the changes the repair stopped on a tree it could not build (RSZ-0074).
+  # new nets have no parasitics until they are routed.
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_global_routing_layer_adjustment M2-M7 0.25
   global_route -start_incremental
@@ -113,13 +114,6 @@ if {$step eq "repair"} {
 
   repair_design -slew_margin 20 -cap_margin 10 -verbose
   report_eco extracted_repair
-
-  # the estimate needs a global route without pending changes, so the
-  # repaired nets are routed globally before it
-  global_route -end_incremental
-  global_route -start_incremental
-  estimate_parasitics -global_routing
-  repair_design -slew_margin 20 -cap_margin 10 -verbose
   repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
   repair_timing -hold -hold_margin 5 -max_buffer_percent 2 -verbose
   set swapped [limit_slvt 0.25]
