@@ -82,3 +82,28 @@ Balancing put 42 delay buffers on clk_core (target 306.7 ps) and 3 on clk_fe
 62.4 ps, at the ICGx8DC copies of the ingress and FIFO gates, whose clk_fe
 leaves drive 10 to 13 gate clock pins each. The ECO stage now gives such
 leaves a BUFx24 (commit 0cf1921).
+
+Routing and ECO
+---------------
+
+Detailed routing took 1,905 s on twelve threads and ended with 0 violations
+and 778,514 um of wire. On the flow's extraction of route.odb the ECO stage
+read a worst setup slack of -6.4 ps (TNS -20.7 ps), a worst hold slack of
++3.0 ps and 54 electrical misses at SS.
+
+Its first two attempts stopped in the repair step. After the extracted slew
+repair, the global-route estimate refused the changed netlist, and with the
+changed nets routed globally first, the second slew repair could not build a
+net's tree::
+
+  [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_param._22977_/Y'
+    and net 'u_param._07192_' at grid (117135, 153615): found route to 1 pins, expected 3
+
+The stage now repairs setup and hold on the extracted parasitics as well
+(commit ae7a023). In the third attempt, ten clk_fe leaves became BUFx24, the
+slew repair found 45 violations and inserted 55 buffers on 43 nets, leaving no
+electrical miss at SS or FF on the flow's extraction, setup repair swapped
+the Vt of 3 cells at 8 endpoints, and hold repair inserted 8 buffers. 68 nets
+lost their wires for rerouting, and 42 more whose wires end on a pin at the
+edge of a routing tile.
