@@ -828,6 +828,11 @@ reset in its enable, whether or not its flops have one.
 
 The bank arbiter accepts a lane's request only while the lane is active.
 
+A clk_fe tree leaf can drive ten or more of the ICGx8DC copies, whose clock
+pins are large. After routing, the ECO stage replaces every tree buffer whose
+clock pins read over 65 ps of slew at SS with a BUFx24, because clock-pin slew
+is limited to 60 ps at TT, about 72 ps at SS on this tree.
+
 
 Floorplan
 ---------
