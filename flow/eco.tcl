@@ -112,6 +112,69 @@ if {$step eq "repair"} {
     }
   }
 
+  # a leaf whose pins still read over 65 ps with a BUFx24 is split. a second
+  # BUFx24 on the same parent net takes the half of the leaf's pins on the
+  # side of the wider spread that lies away from the driver, and stands at
+  # their centre, so both halves keep the leaf's depth in the tree. on pass 5
+  # such a clk_fe leaf drove 12 ICGx8DC clock pins and 5 flops, and sign-off
+  # read 73.4 ps at TT at the flops.
+  set split_drivers {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max_rise] > 65.0} {
+      foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        set cell [get_cells -of_objects $driver]
+        if {[get_property $cell ref_name] eq "BUFx24_ASAP7_75t_SL"} {
+          lappend split_drivers [get_full_name $cell]
+        }
+      }
+    }
+  }
+  set split_index 0
+  foreach name [lsort -unique $split_drivers] {
+    set driver [$block findInst $name]
+    set leaf [[$driver findITerm Y] getNet]
+    set parent [[$driver findITerm A] getNet]
+    lassign [$driver getLocation] driver_x driver_y
+    set sinks {}
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+    set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set ordered [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $ordered] / 2}]
+    set low [lrange $ordered 0 [expr {$half - 1}]]
+    set high [lrange $ordered $half end]
+    set driver_position [expr {$axis == 1 ? $driver_x : $driver_y}]
+    set far [expr {abs([lindex $low 0 $axis] - $driver_position) > abs([lindex $high end $axis] - $driver_position) ? $low : $high}]
+    set buffer clock_split_buffer_$split_index
+    set net_name clock_split_$split_index
+    make_net $net_name
+    make_instance $buffer $strongest
+    connect_pin [$parent getName] $buffer/A
+    connect_pin $net_name $buffer/Y
+    set sum_x 0
+    set sum_y 0
+    foreach sink $far {
+      lassign $sink iterm x y
+      set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      disconnect_pin [$leaf getName] $pin_name
+      connect_pin $net_name $pin_name
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set buffer_inst [$block findInst $buffer]
+    $buffer_inst setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $buffer_inst setPlacementStatus PLACED
+    [$block findNet $net_name] setSigType CLOCK
+    puts "eco: clock leaf [$leaf getName] split, [llength $far] of [llength $sinks] pins to $buffer"
+    incr split_index
+  }
+
   repair_design -slew_margin 20 -cap_margin 10 -verbose
   report_eco extracted_repair
   repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
