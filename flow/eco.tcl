@@ -153,24 +153,24 @@ if {$step eq "repair"} {
     set far [expr {abs([lindex $low 0 $axis] - $driver_position) > abs([lindex $high end $axis] - $driver_position) ? $low : $high}]
     set buffer clock_split_buffer_$split_index
     set net_name clock_split_$split_index
-    make_net $net_name
+    set split_net [make_net $net_name]
     make_instance $buffer $strongest
     connect_pin [$parent getName] $buffer/A
-    connect_pin $net_name $buffer/Y
+    connect_pin $split_net $buffer/Y
     set sum_x 0
     set sum_y 0
     foreach sink $far {
       lassign $sink iterm x y
       set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
       disconnect_pin [$leaf getName] $pin_name
-      connect_pin $net_name $pin_name
+      connect_pin $split_net $pin_name
       incr sum_x $x
       incr sum_y $y
     }
     set buffer_inst [$block findInst $buffer]
     $buffer_inst setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
     $buffer_inst setPlacementStatus PLACED
-    [$block findNet $net_name] setSigType CLOCK
+    [$block findNet [sta::get_full_name $split_net]] setSigType CLOCK
     puts "eco: clock leaf [$leaf getName] split, [llength $far] of [llength $sinks] pins to $buffer"
     incr split_index
   }
