@@ -9,11 +9,12 @@ The ports, packets and reports are specified in `the interface
 <specification.html>`_. This manual gives what the top level needs to place,
 route, time, test and power the block.
 
-Figures are named by their run. Run pass3 is the routed layout of commit
-9c67333, and the hand-off views described here were written from its final
-database. That layout predates the test-mode reset described under `Resets`_,
-so its shift mode still has the earlier reset bypass (see `Views and their
-checks`_).
+Figures are named by their run. Run pass5 is the routed layout of RTL commit
+0b7e42c, built by the flow of commit ae7a023, and the hand-off views described
+here were written from its final database. Its synthesis keeps every flop
+unmerged and under its RTL name (commit d07c4e1), and an ECO stage
+(``flow/eco.tcl``) repairs the routed layout before the final database is
+written.
 
 
 Hand-off views
@@ -93,26 +94,27 @@ Clocks
 =========  =========  ==========  ===============  ===============  ===============  ==========
 Clock      Period     Frequency   Insertion SS     Insertion FF     Insertion TT     Budget
 =========  =========  ==========  ===============  ===============  ===============  ==========
-clk_core   1.176 ns   850 MHz     332.5 ps         233.6 ps         266.9 ps         350 ps
-clk_fe     1.666 ns   600 MHz     186.8 ps         117.0 ps         140.5 ps         350 ps
+clk_core   1.176 ns   850 MHz     305.2 ps         207.7 ps         239.8 ps         350 ps
+clk_fe     1.666 ns   600 MHz     196.5 ps         131.1 ps         152.4 ps         350 ps
 =========  =========  ==========  ===============  ===============  ===============  ==========
 
 The insertion delay is the latest clock arrival at any register or SRAM
 clock pin, with the 5% late derate of the constraints, measured by
-``flow/clock_latency.sh`` on the final database of run pass3 with extracted
-parasitics. For clk_core the latest pins are those of the SRAMs (312.5 to
-332.5 ps at SS, registers 329.0 ps at the latest). Both clocks stay within the
+``flow/clock_latency.sh`` on the final database of run pass5 with extracted
+parasitics. The SRAM clock pins arrive at 280.3 to 305.2 ps at SS and the
+clk_core registers at 302.3 ps at the latest. The latest clk_core pin is an
+SRAM's at SS and TT and a register's at FF. Both clocks stay within the
 350 ps budget at every corner.
 
 The timing models give the tree of each clock as the earliest and latest
 arrival of a rising edge at the block's clock sinks, without derates, from the
-hand-off views of the pass3 database:
+hand-off views of the pass5 database:
 
 =========  ==================  ==================  ==================
 Clock      SS (ps)             FF (ps)             TT (ps)
 =========  ==================  ==================  ==================
-clk_core   221.4 to 283.8      155.3 to 208.2      177.9 to 233.4
-clk_fe     97.3 to 144.5       64.9 to 96.8        75.9 to 112.6
+clk_core   204.4 to 258.1      143.0 to 183.6      163.8 to 207.9
+clk_fe     99.0 to 153.6       70.9 to 110.1       80.1 to 123.9
 =========  ==================  ==================  ==================
 
 The two clocks are asynchronous to each other. Every crossing inside the
@@ -236,7 +238,7 @@ number of inversions returns its data inverted at ``scan_out``.
 
 .. include:: integration_chains.inc
 
-``tests/scan/run.sh`` shifted every chain of the pass3 netlist (SCAN PASS).
+``tests/scan/run.sh`` shifted every chain of the pass5 netlist (SCAN PASS).
 Clock gates are opened by ``scan_en`` during shift.
 
 
@@ -248,23 +250,25 @@ The block has one supply, VDD at 0.7 V, and ground VSS. Its pins are the
 mesh reaches the cell rails through M7 to M5 straps and the SRAMs through a
 macro grid on M5.
 
-The static IR drop was made with a bump lattice on the block's M9: each rail
-has its own 50 um lattice, the VSS lattice offset by 25 um from the VDD
-lattice in both axes, and a bump of each rail over each bank column, 14 bumps
-for each rail in all. Each bump is given as source points on every M9 strap
-of its rail under its 16 um pad. The points, in um from the block's lower left
-corner, are in ``signoff/bumps.toml``, written by ``flow/bumps.py`` from the
-lattice of ``flow/ir_floorplan.tcl``. The sign-off run on pass3
-(signoff_pass3) found a worst static drop of 10.6 mV (1.52%) on VDD and
-8.25 mV (1.18%) on VSS at TT, for 65.7 mW with 3 mW for each SRAM.
+The static IR drop was made with a bump lattice on the block's M9. Each rail
+has its own 50 um lattice, centred on the die, and the VSS lattice is offset
+by 25 um from the VDD lattice in both axes. A bank column without a lattice
+bump of a rail over it gets that rail's bumps at its centre on each lattice
+row that it spans, and a lattice bump whose pad would overlap one of them
+moves onto the column. Each rail has 14 bumps in all. Each bump is given as
+source points on every M9 strap of its rail under its 16 um pad. The points,
+in um from the block's lower left corner, are in ``signoff/bumps.toml``,
+written by ``flow/bumps.py`` from the lattice of ``flow/ir_floorplan.tcl``.
+The sign-off run on pass5 found a worst static drop of 10.6 mV (1.51%) on VDD
+and 7.66 mV (1.09%) on VSS at TT, for 65.2 mW with 3 mW added for each SRAM.
 
 The drops of the levels add along every path from a bump to a cell pin. The
 specification gives the block's own levels, the mesh and the grid below it,
 the whole 2% of 0.7 V (14 mV) for each rail, counted from the bump sources
 on M9. A top level that feeds the block through anything other than bumps on
 that lattice adds its own drop on top. With the same 2% limit for the whole
-path, the top's share above the block's M9 is what pass3 leaves, 3.4 mV on VDD
-and 5.75 mV on VSS, and a different bump lattice needs the block's drop
+path, the top's share above the block's M9 is what pass5 leaves, 3.4 mV on VDD
+and 6.34 mV on VSS, and a different bump lattice needs the block's drop
 measured again.
 
 
@@ -284,7 +288,7 @@ Views and their checks
 ----------------------
 
 ``make handoff`` ends by reading every view back, and fails on any warning of
-the reading tools. It was run on the pass3 final database with four threads,
+the reading tools. It was run on the pass5 final database with two threads,
 and every check passed.
 
 =========================  ===================================================================
@@ -292,8 +296,9 @@ View                       Check
 =========================  ===================================================================
 GDS                        byte equal to the final GDS
 abstract                   read by ``read_lef``. All 222 pins have the layers and shapes of
-                           the database's pins, VDD and VSS have 19 shapes on M8 and 29 on
-                           M9, and M1 to M9 are obstructed over the whole outline.
+                           the database's pins. VDD has 19 shapes on M8, VSS has 20, and
+                           both have 29 on M9. M1 to M9 are obstructed over the whole
+                           outline.
 timing models              read by ``read_liberty``. Each has 222 pins and 710 clocked arcs,
                            and all 75 outputs carry wire capacitance, which is zero in a
                            model written without parasitics.
@@ -302,28 +307,26 @@ netlist, SPEF, SDC         the netlist linked with the kit's LEF and SS Liberty,
                            ``check_setup -verbose`` clean in both modes
 =========================  ===================================================================
 
-The reference pins of the pass3 SDC files are these:
+The reference pins of the pass5 SDC files are these:
 
 =======  ==========  ================================================
 Mode     Clock       Reference pin
 =======  ==========  ================================================
-func     clk_core    ``u_param.side_first[0][211]$_DFF_P_/CLK``
-func     clk_fe      ``u_fifo.memory[520]$_DFF_P_/CLK``
-shift    clk_core    ``u_sweep_seq.lane_desc_i[5]$_DFF_P_/CLK``
-shift    clk_fe      ``u_fifo.write_gray[0]$_SDFFE_PP0P_/CLK``
+func     clk_core    ``u_param.root_remainder[11][21]$_DFF_P_/CLK``
+func     clk_fe      ``u_fifo.memory[54]$_DFF_P_/CLK``
+shift    clk_core    ``u_sweep_seq.pencil_busy$_SDFF_PP0_/CLK``
+shift    clk_fe      ``u_ingress.skid_valid$_SDFF_PN0_/CLK``
 =======  ==========  ================================================
 
 On the netlist with the SS SPEF, the functional mode gives a worst setup
-slack of -7.4 ps and a worst hold slack of +26.1 ps, and the shift mode
--4,494 ps and +28.3 ps. The functional figure equals that of the sign-off run
-signoff_pass3. The shift figure is the path from ``rst_core_n`` through the
-earlier test-mode reset bypass of the pass3 RTL, which the sign-off run found
-at -4,478 ps. The test-mode reset described under `Resets`_ has no such path.
+slack of +10.3 ps and a worst hold slack of +28.6 ps, and the shift mode
+gives +961.9 ps and +28.6 ps. The functional setup figure equals that of the
+sign-off run on pass5.
 
 OpenSTA passes no rising edge through an ICGx8DC clock gate whose SE pin is
 held at 1. In the shift mode as written, a plain OpenSTA session therefore
-leaves every register behind a clock gate without a clock, 31,674 endpoints on
-pass3. The sign-off command times them. The hand-off check holds the 1,492
+leaves every register behind a clock gate without a clock, 31,815 endpoints on
+pass5. The sign-off command times them. The hand-off check holds the 1,501
 SE pins low in its own session, so that the clocks reach those registers, and
 the top must do the same or use a timer that propagates the clock through an
 open gate.

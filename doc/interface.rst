@@ -43,9 +43,9 @@ whenever ``out_valid`` is 0. Once ``out_valid`` is high it stays high, with
 ``rst_core_n`` is asserted.
 
 ``in_ready`` is low while either domain is in reset or the FIFO is being
-flushed, and while the FIFO is full. It stays high while the ingress discards
-the rest of a packet cut by a core reset, so that the packet's remaining beats
-can be delivered and dropped.
+flushed, and while a beat waits in the skid buffer because the FIFO is full.
+It stays high while the ingress discards the rest of a packet cut by a core
+reset, so that the packet's remaining beats can be delivered and dropped.
 
 Port timing
 ~~~~~~~~~~~
@@ -65,10 +65,15 @@ Ports                               Clock        Mode       Budget
 ``out_last``                                                delay
 ``out_ready``                       clk_core     func       590 ps input
                                                             delay
-resets, ``test_mode``, scan ports   own clock    func       half the period
+``test_mode``, scan ports           own clock    func       half the period
+``rst_core_n``, ``rst_fe_n``        none         func       see below
 every port                          shift clock  shift      5 ns input and
                                                             output delay
 ==================================  ===========  =========  ============
+
+In ``func`` the reset ports are asserted at any time and reach only the
+asynchronous pins of their reset synchronizers. That path is bounded to
+1,176 ps inside the block, and the release is not timed.
 
 
 Packets
@@ -241,10 +246,10 @@ for at least 16 clk_fe cycles.
      - Both domains clear, the FIFO is flushed once and the configuration
        returns to its value after reset.
    * - First transfer after ``rst_fe_n``
-     - ``in_ready`` rises after the fifth clk_fe edge following the release
-       (the sixth if the synchronizer misses the release), once the flush has
-       been acknowledged. A beat offered from the first cycle is accepted at
-       the next edge.
+     - In the functional mode ``in_ready`` rises after the fifth clk_fe edge
+       following the release (the sixth if the synchronizer misses the
+       release), once the flush has been acknowledged. A beat offered from
+       the first cycle is accepted at the next edge.
    * - First transfer after ``rst_core_n``
      - ``in_ready`` rises one clk_fe edge after the ingress sees the core's
        internal reset fall, which takes 3 or 4 clk_fe edges. At the
@@ -255,3 +260,9 @@ for at least 16 clk_fe cycles.
 No port accepts a transfer while the logic of its own domain is in reset.
 Beats that the ingress accepts while only the core is in reset are dropped as
 described above.
+
+With ``test_mode`` high each reset port is sampled at an edge of its own
+clock. Assertion takes effect as in the functional mode, but the internal
+reset falls after the second edge following the release instead of the
+fourth, so ``in_ready`` rises after the third clk_fe edge following the
+release of ``rst_fe_n``.

@@ -863,15 +863,15 @@ the three strips are equally full.
 =====================================  ===================  ==================================
 Quantity                               Value                Derivation
 =====================================  ===================  ==================================
-cell area                              16,001.0 um2         synthesized netlist
-core width by height                   230.85 by 153.90 um  1.5:1, rounded (35,528 um2)
-utilization                            53.2%                (16,001.0 + 2,889.2) / 35,528
-die                                    235.17 by 158.22 um  core and the 2.16 um ring (37,209 um2)
-logic area with scan flops             17,222.5 um2         each DFFHQN counted as its SDFH twin
-mean utilization of the free core      52.8%                17,222.5 / (35,528 - 2,889.2)
-ingress, FIFO and loader               1,693.2 um2          strip of 20.8 um plus the 2 um halo
-lanes, store and sequencer             3,774.2 um2          46.5 um plus a 2 um halo each side
-parameter, pencil and egress           11,755.1 um2         the 124.1 um east of the east column
+cell area                              16,013.2 um2         synthesized netlist
+core width by height                   231.66 by 154.44 um  1.5:1, rounded (35,778 um2)
+utilization                            52.8%                (16,013.2 + 2,889.2) / 35,778
+die                                    235.98 by 158.76 um  core and the 2.16 um ring (37,464 um2)
+logic area with scan flops             17,244.6 um2         each DFFHQN counted as its SDFH twin
+mean utilization of the free core      52.4%                17,244.6 / (35,778 - 2,889.2)
+ingress, FIFO and loader               1,695.0 um2          strip of 21.0 um plus the 2 um halo
+lanes, store and sequencer             3,787.6 um2          46.8 um plus a 2 um halo each side
+parameter, pencil and egress           11,762.0 um2         the 124.5 um east of the east column
 =====================================  ===================  ==================================
 
 The west strip and the channel are placement regions whose members are found
@@ -885,7 +885,7 @@ are legalized beside the cells that they serve. Every bank has a 2 um halo.
 A pocket above or below a column that is narrower than 15 um would trap logic
 that then routes around the banks, so a soft blockage keeps global placement
 out of it, and repair buffers may still use it. At the synthesized size the
-pockets are 33.5 um high, so they get no blockage and hold ordinary logic.
+pockets are 33.2 um high, so they get no blockage and hold ordinary logic.
 The pockets beside the west column belong to neither region, so parameter-unit
 cells can fill them. A west region that also covered them (three boxes) let
 global placement put cells over the west banks, because the placer takes a
@@ -960,8 +960,8 @@ run at the floorplan takes the SRAM power above and a logic power estimated at
 an input activity of 0.1, with the cells spread evenly over the rows, and
 checks the worst drop of each rail against 14 mV. The share of each level is
 read from the node voltages by layer in its voltage file. On the floorplan of run pass5
-it reports a worst drop of 9.49 mV (1.36%) on VDD and 7.02 mV (1.00%) on VSS,
-for 32.9 mW in all.
+it reports a worst drop of 10.07 mV (1.44%) on VDD and 6.94 mV (0.99%) on VSS,
+for 32.1 mW in all.
 
 
 Size
