@@ -26,6 +26,9 @@ run                    commit   stage reached   WNS (ps)    TNS (ps)   hold   ov
 `eco_trial`_           9c67333  ECO             -7.4        -22.6      +5.0   n/a       0      slew misses at SS 92 to 60
 `pass4`_               5b58ed0  GDS             -43 (grt)   -1,457     +9.3   0         0      124,070 cells, 60.5% of the core
 `signoff_pass4`_       5b58ed0  sign-off        -73.9       -2,982     -4.0   n/a       0      func at SS; shift met; IR 2.17%
+`rtl_check`_           0b7e42c  synthesis       n/a         n/a        n/a    n/a       n/a    rtl check PASS with flops kept
+`pass5`_               0b7e42c  GDS (ECO)       +10.3       0          +1.6   0         0      123,110 cells, 60.0% of the core
+`signoff_pass5`_       0b7e42c  sign-off        +10.3       0          +1.6   n/a       0      clock slew TT 73.4 ps; IR 1.51%
 =====================  =======  ==============  ==========  =========  =====  ========  =====  =====================================
 
 .. _synth_lanes: synth_lanes.rst
@@ -44,3 +47,6 @@ run                    commit   stage reached   WNS (ps)    TNS (ps)   hold   ov
 .. _eco_trial: eco_trial.rst
 .. _pass4: pass4.rst
 .. _signoff_pass4: signoff_pass4.rst
+.. _rtl_check: rtl_check.rst
+.. _pass5: pass5.rst
+.. _signoff_pass5: signoff_pass5.rst

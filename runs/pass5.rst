@@ -107,3 +107,26 @@ electrical miss at SS or FF on the flow's extraction, setup repair swapped
 the Vt of 3 cells at 8 endpoints, and hold repair inserted 8 buffers. 68 nets
 lost their wires for rerouting, and 42 more whose wires end on a pin at the
 edge of a routing tile.
+
+After the ECO's incremental detailed routing (1,425 s for the stage, 0
+violations, 778,685 um of wire), the flow's extraction read::
+
+  eco: after, 0 electrical misses at SS
+  eco: after, 0 electrical misses at FF
+  eco: after, worst setup slack 10.3 ps, tns 0.0 ps, worst hold slack 1.6 ps
+
+================  =============  ==============  ================================
+stage             time           WNS / hold      notes
+================  =============  ==============  ================================
+detailed route    1,905 s        -6.4 / +3.0 ps  0 violations, 778,514 um (extracted)
+ECO               1,425 s        +10.3 / +1.6    0 violations, 0 electrical misses
+final             60.0%          n/a             123,110 cells, SLVT 0.7%
+================  =============  ==============  ================================
+
+The whole sign-off run on this database is runs/signoff_pass5.rst. It gave
+the same setup and hold slack as the ECO's last report, and passed slack,
+electrical, IR and the register comparison. The bank map of doc/bank_map.rst
+was regenerated from the routed netlist: four detections and nine reports of
+the RTL and of the netlist equal the model. ``make handoff`` built and read
+back every view (func setup +10.3 ps and hold +28.6 ps on the netlist with
+the SS SPEF).
