@@ -2,35 +2,37 @@
 
 Swale-DOA is the single-snapshot matrix-pencil angle estimator of a 4D imaging radar processor. It takes detection records of 40 complex samples from one uniform line of virtual elements over a 128-bit stream on its own clock, makes the 50 by 16 Hankel matrix real by forward-backward averaging and the unitary transform, orthogonalizes it by one-sided Jacobi rotations on two rotation lanes, selects the model order from the singular values and solves the unitary matrix pencil for up to four direction cosines, which leave as 64-bit angle reports. The block is built for ASAP7 at 850 MHz with eight fakeram7_128x64 SRAMs. The design is described in [doc/specification.rst](doc/specification.rst) and its ports in [doc/interface.rst](doc/interface.rst).
 
-![routed layout](runs/pass4.png)
+![routed layout](runs/pass5.png)
 
-The picture shows run pass4, the routed layout of RTL 5b58ed0 (flow 00dd9ef), with the cells coloured by unit: the parameter unit in red, the pencil unit in blue, the lanes in green, the loader in yellow, the FIFO in brown, the sequencer in teal, the store in purple and the egress in pink. The eight banks stand in two columns of four, the lanes, store and sequencer in the channel between them, the front end west and the parameter and pencil units east. Clock-tree, hold and fill cells are left out.
+The picture shows run pass5, the routed layout of RTL 0b7e42c (flow ae7a023), with the cells coloured by unit: the parameter unit in red, the pencil unit in blue, the lanes in green, the loader in yellow, the FIFO in brown, the sequencer in teal, the store in purple and the egress in pink. The eight banks stand in two columns of four, the lanes, store and sequencer in the channel between them, the front end west and the parameter and pencil units east. Clock-tree, hold and fill cells are left out.
 
 ## Status
 
-The block is not signed off. Run pass4 took RTL 5b58ed0 to GDS with the floorplan drawn from the data flow, and one whole `signoff run` was made on it in both modes at every corner (run signoff_pass4): 22 checks pass, among them crossings, equivalence, LVS, gate-level simulation, coverage and mutants, and DRC finds no marker in its windows. The shift mode's reset paths and the V1 markers of pass 3 are closed. Open are functional setup at SS (-73.9 ps at 83 endpoints on the pencil unit's bank request), hold at FF (-4.0 ps at 11 scan hops), slew after routing (28 pins), clock slew at TT (9 clk_fe pins), static IR drop on VDD (2.17%), the register comparison with the RTL, the four-state run with traffic on the synthesized netlist, and the design's size, 2.5 times the plan.
+The block is not signed off. Run pass5 took RTL 0b7e42c through the flow and its post-route ECO stage to GDS, and one `make signoff` from an empty build folder ran the whole `signoff run` on it in both modes at every corner (run signoff_pass5). Setup and hold in both modes, slew, capacitance, IR drop, the register comparison with the RTL, crossings, equivalence, LVS, DRC, gate-level simulation, coverage and mutants pass. Open are the clock-pin slew at TT (73.4 ps at 5 flops of one clk_fe leaf, against 60 ps), the four-state run with traffic on the synthesized netlist, and the design's size, 2.5 times the plan (signoff/pending).
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| clk_core 850 MHz at SS with OCV | sign-off setup -73.9 ps at 83 of 35,292 endpoints (open); -43.4 ps at global route | signoff_pass4, pass4, 5b58ed0 |
-| hold at FF | -4.0 ps at 11 scan hops in sign-off (open) | signoff_pass4, 5b58ed0 |
-| clk_fe 600 MHz, asynchronous | constrained; sign-off crossings finds every crossing synchronized | signoff_pass4, 5b58ed0 |
-| shift mode at 100 MHz, 5 ns port budgets | met in sign-off; no path from a reset port to an output | signoff_pass4, 5b58ed0 |
-| insertion delay at most 350 ps, every corner, registers and SRAM clock pins | routed: clk_core 331.9 ps SS, 233.6 FF, 266.0 TT; clk_fe 201.2, 134.8, 156.4 (flow/clock_latency.sh PASS); clock slew at TT 70.1 ps at 9 pins (open) | pass4, signoff_pass4, 5b58ed0 |
-| about 50,000 instances | 123,933 synthesized, 124,070 routed (open) | pass4, 5b58ed0 |
-| detection at the six-sweep cap within 64,000 cycles | 61,760 by the model at the cap; the bench's stream run measures 51,672 | signoff_pass4, 5b58ed0 |
+| clk_core 850 MHz at SS with OCV | sign-off setup +10.3 ps, TNS 0, on 71,400 timed endpoints | signoff_pass5, 0b7e42c |
+| hold at FF | sign-off +1.6 ps | signoff_pass5, 0b7e42c |
+| clk_fe 600 MHz, asynchronous | constrained; sign-off crossings finds every crossing synchronized | signoff_pass5, 0b7e42c |
+| shift mode at 100 MHz, 5 ns port budgets | met in sign-off; no path from a reset port to an output | signoff_pass5, 0b7e42c |
+| insertion delay at most 350 ps, every corner, registers and SRAM clock pins | routed: clk_core 305.2 ps SS, 207.7 FF, 239.8 TT; clk_fe 196.5, 131.1, 152.4 (flow/clock_latency.sh PASS); clock-pin slew at TT 73.4 ps at 5 pins (open) | signoff_pass5, 0b7e42c |
+| about 50,000 instances | 123,994 synthesized, 123,110 routed (open) | signoff_pass5, pass5, 0b7e42c |
+| detection at the six-sweep cap within 64,000 cycles | 61,760 by the model at the cap; the bench's stream run measures 51,672 | signoff_pass5, 0b7e42c |
 | sweep of 120 pairs within 10,000 cycles (two lanes) | 9,600 | model.schedule, 332c201 |
-| bank mapping and cycle comparison for four detections at a two-sweep cap | detections 2 to 4 equal to the model and all nine reports bit-identical on the RTL and on the routed netlist of pass4 ([doc/bank_map.rst](doc/bank_map.rst)) | make bank-map, pass4 |
-| testbench, coverage and mutants | 12 bench runs, 16 items; coverage and mutants pass (survivors 7, 20, 93, 95); gatesim 24 of 24 | signoff_pass4, 5b58ed0 |
-| SLVT at most 25% of cells | 0.6% | pass4, 5b58ed0 |
-| outline 1.5:1, 53% starting utilization, die at most 37,600 um2 | 235.17 by 158.22 um (37,209 um2), 53.2% at the floorplan, 60.5% routed | pass4, 5b58ed0 |
-| signals on M1 to M7, M8 and M9 for power | routed on M2 to M7, 0 router violations; sign-off lvs passes, drc finds no marker in 77 windows | pass4, signoff_pass4, 5b58ed0 |
-| static IR drop at most 2% per rail | sign-off: VDD 2.17% (open), VSS passes, at 65.6 mW; 1.56% VDD at the floorplan | signoff_pass4, pass4, 5b58ed0 |
-| scan: every chain shifts | 8 chains, SCAN PASS on the routed netlist; 1,888 hold buffers at the tree (11,845 on pass 3) | pass4, 5b58ed0 |
-| electrical | every port buffered; 28 pins over the 0.32 ns slew limit at SS, worst 0.351 ns (open) | signoff_pass4, 5b58ed0 |
-| four-state runs | XSTATE PASS on the RTL with traffic; FAIL on the synthesized netlist (open, signoff/pending) | pass4, 5b58ed0 |
+| bank mapping and cycle comparison for four detections at a two-sweep cap | detections 2 to 4 equal to the model (the first is not compared) and all nine reports bit-identical on the RTL and on the routed netlist of pass5 ([doc/bank_map.rst](doc/bank_map.rst)) | make bank-map, pass5 |
+| testbench, coverage and mutants | 12 bench runs, 16 items; coverage and mutants pass (survivors 7, 20, 93, 95); gatesim 24 of 24 | signoff_pass5, 0b7e42c |
+| SLVT at most 25% of cells | 0.7% | pass5, 0b7e42c |
+| outline 1.5:1, 53% starting utilization, die at most 37,600 um2 | 235.98 by 158.76 um (37,464 um2), 52.8% at the floorplan, 60.0% routed | pass5, 0b7e42c |
+| signals on M1 to M7, M8 and M9 for power | routed on M2 to M7, 0 router violations; sign-off lvs and drc pass | pass5, signoff_pass5, 0b7e42c |
+| static IR drop at most 2% per rail | sign-off: VDD 1.51%, VSS 1.09%, at 65.2 mW; 1.44% VDD at the floorplan | signoff_pass5, 0b7e42c |
+| scan: every chain shifts | 8 chains, SCAN PASS on the routed netlist; 1,601 hold buffers at the tree | signoff_pass5, pass5, 0b7e42c |
+| electrical | every port buffered; no pin over the slew, capacitance or fanout limits in sign-off | signoff_pass5, 0b7e42c |
+| four-state runs | XSTATE PASS on the RTL with traffic; FAIL on the synthesized netlist, out_valid unknown from 15,340,920 ps (open) | signoff_pass5, 0b7e42c |
 
 Open items are listed in [signoff/pending](signoff/pending), and every run that decided something has a record in [runs/](runs/index.rst).
+
+No release has been made. Release 1.0 waits for a `make signoff` that signs the block off.
 
 ## RTL freeze
 
@@ -55,13 +57,13 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 | `make place` | the same and then timing repair and legalization |
 | `make ir-floorplan` | static IR drop at the floorplan on the planned bump lattice |
 | `make check-floorplan` | holds the placed design to the floorplan, pin, layer, scan and Vt targets |
-| `make gds` | the clock tree, global and detailed routing, fill, the final database, netlists and abstract in build/final, and the GDS |
+| `make gds` | the clock tree, global and detailed routing, the post-route ECO stage (flow/eco.tcl: clock leaves, slew, setup and hold repair on extracted parasitics, incremental routing), fill, the final database, netlists and abstract in build/final, and the GDS |
 | `make views` | SPEF and Liberty views of build/final at SS, FF and TT, one corner a session |
 | `make handoff` | the hand-off views in build/handoff: GDS, routed netlist with and without supply pins, SDC for each mode, LEF abstract, Liberty and SPEF at SS, FF and TT ([doc/integration.rst](doc/integration.rst)) |
 | `make bank-map` | the workload on the RTL and on the routed netlist (tests/gate), and doc/bank_map.rst from their logs and the reference model |
-| `make signoff` | from a clean checkout: everything to GDS and the views, then `signoff run signoff/swale_doa.toml`, the scan-shift simulation (tests/scan), the four-state Icarus runs on the RTL and the synthesized netlist (tests/xstate), the insertion-delay script (flow/clock_latency.sh), the final Vt, utilization and outline check (flow/check_final.tcl) and the IR run at the floorplan on the planned bumps; it fails if any of them fails |
+| `make signoff` | (`SIGNOFF_ARGS=--record` writes runs/signoff.csv) from a clean checkout: everything to GDS and the views, then `signoff run signoff/swale_doa.toml`, the scan-shift simulation (tests/scan), the four-state Icarus runs on the RTL and the synthesized netlist (tests/xstate), the insertion-delay script (flow/clock_latency.sh), the final Vt, utilization and outline check (flow/check_final.tcl) and the IR run at the floorplan on the planned bumps; it fails if any of them fails |
 | `make ci` | what `.ci/run` runs: `signoff run --only lock,design,bench,coverage,mutants` beside the flow to global placement, then the floorplan check and `signoff run --early` on the globally placed database |
 
 The reference model runs on its own as `python3 -m model BEATS.hex`.
 
-On eight threads `make ci` takes about 57 minutes from a clean checkout (stage times of run pass4): synthesis 418 s, floorplan to power grid 125 s and global placement 2,664 s, with the front sign-off (about 10 minutes) beside them, then the floorplan check and the early sign-off run, about 3 minutes. That is still well over the 20 minutes aimed at. Stopping at global placement removed the 126 s of repair and legalization only, because global placement itself takes 44 minutes: the timing-driven placer repairs the netlist virtually at each of its timing rounds, single-threaded, for 118,000 cells. `make gds` adds about 80 minutes on this machine (pass4: placement repair 2 minutes, tree 14, global route 23, detailed route about 50 on twelve threads) and needs about 23 GB for detailed routing. A whole `signoff run` on the routed layout took 31 minutes on pass 3.
+On eight threads `make ci` took 3,374 s (56 minutes) on the last landing, from a clean checkout. Its stages on run pass5 were synthesis 312 s, floorplan to power grid about 2 minutes and global placement 1,998 s, with the front sign-off (about 10 minutes) beside them, then the floorplan check and the early sign-off run, about 4 minutes. That is still well over the 20 minutes aimed at, because global placement itself takes over half an hour: the timing-driven placer repairs the netlist virtually at each of its timing rounds, single-threaded, for 118,000 cells. `make gds` adds about 85 minutes (pass5: placement repair 1 minute, tree 8, global route 11, detailed route 32 on twelve threads, ECO 24) and needs about 23 GB for detailed routing. The whole `signoff run` took 22 minutes on pass5, and `make signoff` with the views and the project's own scripts about 50.
