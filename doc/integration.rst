@@ -9,9 +9,10 @@ The ports, packets and reports are specified in `the interface
 <specification.html>`_. This manual gives what the top level needs to place,
 route, time, test and power the block.
 
-Figures are named by their run. Run pass5 is the routed layout of RTL commit
-0b7e42c, built by the flow of commit ae7a023, and the hand-off views described
-here were written from its final database. Its synthesis keeps every flop
+Figures are named by their run. Run pass5b is the routed layout of RTL commit
+0b7e42c, built by the flow of commit 314d6c6, and the hand-off views described
+here were written from its final database. It is run pass5 with a second ECO
+that split four clk_fe tree leaves. Its synthesis keeps every flop
 unmerged and under its RTL name (commit d07c4e1), and an ECO stage
 (``flow/eco.tcl``) repairs the routed layout before the final database is
 written.
@@ -94,27 +95,27 @@ Clocks
 =========  =========  ==========  ===============  ===============  ===============  ==========
 Clock      Period     Frequency   Insertion SS     Insertion FF     Insertion TT     Budget
 =========  =========  ==========  ===============  ===============  ===============  ==========
-clk_core   1.176 ns   850 MHz     305.2 ps         207.7 ps         239.8 ps         350 ps
-clk_fe     1.666 ns   600 MHz     196.5 ps         131.1 ps         152.4 ps         350 ps
+clk_core   1.176 ns   850 MHz     305.1 ps         207.7 ps         239.8 ps         350 ps
+clk_fe     1.666 ns   600 MHz     194.8 ps         130.2 ps         151.4 ps         350 ps
 =========  =========  ==========  ===============  ===============  ===============  ==========
 
 The insertion delay is the latest clock arrival at any register or SRAM
 clock pin, with the 5% late derate of the constraints, measured by
-``flow/clock_latency.sh`` on the final database of run pass5 with extracted
-parasitics. The SRAM clock pins arrive at 280.3 to 305.2 ps at SS and the
+``flow/clock_latency.sh`` on the final database of run pass5b with extracted
+parasitics. The SRAM clock pins arrive at 280.3 to 305.1 ps at SS and the
 clk_core registers at 302.3 ps at the latest. The latest clk_core pin is an
 SRAM's at SS and TT and a register's at FF. Both clocks stay within the
 350 ps budget at every corner.
 
 The timing models give the tree of each clock as the earliest and latest
 arrival of a rising edge at the block's clock sinks, without derates, from the
-hand-off views of the pass5 database:
+hand-off views of the pass5b database:
 
 =========  ==================  ==================  ==================
 Clock      SS (ps)             FF (ps)             TT (ps)
 =========  ==================  ==================  ==================
-clk_core   204.4 to 258.1      143.0 to 183.6      163.8 to 207.9
-clk_fe     99.0 to 153.6       70.9 to 110.1       80.1 to 123.9
+clk_core   204.4 to 258.0      143.0 to 183.6      163.8 to 207.8
+clk_fe     94.5 to 152.0       67.7 to 109.3       76.4 to 123.0
 =========  ==================  ==================  ==================
 
 The two clocks are asynchronous to each other. Every crossing inside the
@@ -238,7 +239,7 @@ number of inversions returns its data inverted at ``scan_out``.
 
 .. include:: integration_chains.inc
 
-``tests/scan/run.sh`` shifted every chain of the pass5 netlist (SCAN PASS).
+``tests/scan/run.sh`` shifted every chain of the pass5b netlist (SCAN PASS).
 Clock gates are opened by ``scan_en`` during shift.
 
 
@@ -259,16 +260,16 @@ moves onto the column. Each rail has 14 bumps in all. Each bump is given as
 source points on every M9 strap of its rail under its 16 um pad. The points,
 in um from the block's lower left corner, are in ``signoff/bumps.toml``,
 written by ``flow/bumps.py`` from the lattice of ``flow/ir_floorplan.tcl``.
-The sign-off run on pass5 found a worst static drop of 10.6 mV (1.51%) on VDD
-and 7.66 mV (1.09%) on VSS at TT, for 65.2 mW with 3 mW added for each SRAM.
+The sign-off run on pass5b found a worst static drop of 10.5 mV (1.49%) on VDD
+and 8.37 mV (1.20%) on VSS at TT, for 65.2 mW with 3 mW added for each SRAM.
 
 The drops of the levels add along every path from a bump to a cell pin. The
 specification gives the block's own levels, the mesh and the grid below it,
 the whole 2% of 0.7 V (14 mV) for each rail, counted from the bump sources
 on M9. A top level that feeds the block through anything other than bumps on
 that lattice adds its own drop on top. With the same 2% limit for the whole
-path, the top's share above the block's M9 is what pass5 leaves, 3.4 mV on VDD
-and 6.34 mV on VSS, and a different bump lattice needs the block's drop
+path, the top's share above the block's M9 is what pass5b leaves, 3.5 mV on VDD
+and 5.63 mV on VSS, and a different bump lattice needs the block's drop
 measured again.
 
 
@@ -288,7 +289,7 @@ Views and their checks
 ----------------------
 
 ``make handoff`` ends by reading every view back, and fails on any warning of
-the reading tools. It was run on the pass5 final database with two threads,
+the reading tools. It was run on the pass5b final database with one thread,
 and every check passed.
 
 =========================  ===================================================================
@@ -307,13 +308,13 @@ netlist, SPEF, SDC         the netlist linked with the kit's LEF and SS Liberty,
                            ``check_setup -verbose`` clean in both modes
 =========================  ===================================================================
 
-The reference pins of the pass5 SDC files are these:
+The reference pins of the pass5b SDC files are these:
 
 =======  ==========  ================================================
 Mode     Clock       Reference pin
 =======  ==========  ================================================
-func     clk_core    ``u_param.root_remainder[11][21]$_DFF_P_/CLK``
-func     clk_fe      ``u_fifo.memory[54]$_DFF_P_/CLK``
+func     clk_core    ``u_sweep_seq.gen_alpha[2].alpha_odd[31]$_DFF_P_/CLK``
+func     clk_fe      ``u_fifo.memory[327]$_DFF_P_/CLK``
 shift    clk_core    ``u_sweep_seq.pencil_busy$_SDFF_PP0_/CLK``
 shift    clk_fe      ``u_ingress.skid_valid$_SDFF_PN0_/CLK``
 =======  ==========  ================================================
@@ -321,7 +322,7 @@ shift    clk_fe      ``u_ingress.skid_valid$_SDFF_PN0_/CLK``
 On the netlist with the SS SPEF, the functional mode gives a worst setup
 slack of +10.3 ps and a worst hold slack of +28.6 ps, and the shift mode
 gives +961.9 ps and +28.6 ps. The functional setup figure equals that of the
-sign-off run on pass5.
+sign-off run on pass5b.
 
 OpenSTA passes no rising edge through an ICGx8DC clock gate whose SE pin is
 held at 1. In the shift mode as written, a plain OpenSTA session therefore

@@ -29,6 +29,8 @@ run                    commit   stage reached   WNS (ps)    TNS (ps)   hold   ov
 `rtl_check`_           0b7e42c  synthesis       n/a         n/a        n/a    n/a       n/a    rtl check PASS with flops kept
 `pass5`_               0b7e42c  GDS (ECO)       +10.3       0          +1.6   0         0      123,110 cells, 60.0% of the core
 `signoff_pass5`_       0b7e42c  sign-off        +10.3       0          +1.6   n/a       0      clock slew TT 73.4 ps; IR 1.51%
+`pass5b`_              0b7e42c  GDS (ECO 2)     +10.3       0          +5.1   0         0      123,113 cells, 60.0% of the core
+`signoff_pass5b`_      0b7e42c  sign-off        +10.3       0          +5.1   n/a       0      27 pass; stale clocks row only
 =====================  =======  ==============  ==========  =========  =====  ========  =====  =====================================
 
 .. _synth_lanes: synth_lanes.rst
@@ -50,3 +52,5 @@ run                    commit   stage reached   WNS (ps)    TNS (ps)   hold   ov
 .. _rtl_check: rtl_check.rst
 .. _pass5: pass5.rst
 .. _signoff_pass5: signoff_pass5.rst
+.. _pass5b: pass5.rst
+.. _signoff_pass5b: signoff_pass5b.rst

@@ -130,3 +130,26 @@ was regenerated from the routed netlist: four detections and nine reports of
 the RTL and of the netlist equal the model. ``make handoff`` built and read
 back every view (func setup +10.3 ps and hold +28.6 ps on the netlist with
 the SS SPEF).
+
+Second ECO (pass5b)
+-------------------
+
+After the whole sign-off run found 73.4 ps of clock-pin slew at TT on one
+clk_fe leaf (runs/signoff_pass5.rst), the ECO stage was run again on the same
+route.odb with the leaf split of commits 3d177b4 and 314d6c6. It split four
+clk_fe leaves::
+
+  eco: clock leaf clknet_4_14__leaf_clk_fe split, 6 of 12 pins to clock_split_buffer_0
+  eco: clock leaf clknet_4_15__leaf_clk_fe split, 6 of 12 pins to clock_split_buffer_1
+  eco: clock leaf clknet_4_4__leaf_clk_fe split, 8 of 16 pins to clock_split_buffer_2
+  eco: clock leaf clknet_4_8__leaf_clk_fe split, 6 of 13 pins to clock_split_buffer_3
+
+The rest of the repair was as before (55 slew buffers on 43 nets, 7 hold
+buffers). The stage took 1,386 s and routed with 0 violations and 778,708 um
+of wire::
+
+  eco: after, 0 electrical misses at SS
+  eco: after, 0 electrical misses at FF
+  eco: after, worst setup slack 10.3 ps, tns 0.0 ps, worst hold slack 5.1 ps
+
+The database of this second ECO is called pass5b below and in the run table.

@@ -4,31 +4,31 @@ Swale-DOA is the single-snapshot matrix-pencil angle estimator of a 4D imaging r
 
 ![routed layout](runs/pass5.png)
 
-The picture shows run pass5, the routed layout of RTL 0b7e42c (flow ae7a023), with the cells coloured by unit: the parameter unit in red, the pencil unit in blue, the lanes in green, the loader in yellow, the FIFO in brown, the sequencer in teal, the store in purple and the egress in pink. The eight banks stand in two columns of four, the lanes, store and sequencer in the channel between them, the front end west and the parameter and pencil units east. Clock-tree, hold and fill cells are left out.
+The picture shows run pass5b, the routed layout of RTL 0b7e42c (flow 314d6c6), with the cells coloured by unit: the parameter unit in red, the pencil unit in blue, the lanes in green, the loader in yellow, the FIFO in brown, the sequencer in teal, the store in purple and the egress in pink. The eight banks stand in two columns of four, the lanes, store and sequencer in the channel between them, the front end west and the parameter and pencil units east. Clock-tree, hold and fill cells are left out.
 
 ## Status
 
-The block is not signed off. Run pass5 took RTL 0b7e42c through the flow and its post-route ECO stage to GDS, and one `make signoff` from an empty build folder ran the whole `signoff run` on it in both modes at every corner (run signoff_pass5). Setup and hold in both modes, slew, capacitance, IR drop, the register comparison with the RTL, crossings, equivalence, LVS, DRC, gate-level simulation, coverage and mutants pass. Open are the clock-pin slew at TT (73.4 ps at 5 flops of one clk_fe leaf, against 60 ps), the four-state run with traffic on the synthesized netlist, and the design's size, 2.5 times the plan (signoff/pending).
+The block is not signed off. Run pass5 took RTL 0b7e42c through the flow and its post-route ECO stage to GDS, and one `make signoff` from an empty build folder ran the whole `signoff run` on it (run signoff_pass5). It left only the clock-pin slew at TT open, and a second ECO on the same routed database split the clk_fe leaves behind it (run pass5b). The whole `signoff run` on pass5b (run signoff_pass5b) passes 27 checks in both modes at every corner, among them setup, hold, slew, clocks, IR drop, the register comparison with the RTL, crossings, equivalence, LVS, DRC, gate-level simulation, coverage and mutants, and failed only on the clocks row of signoff/pending that nothing fell under any more. The row is removed, and the command has not been run again since. Open are the four-state run with traffic on the synthesized netlist, whose cause is found and whose fix needs a new layout, and the design's size, 2.5 times the plan (signoff/pending).
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| clk_core 850 MHz at SS with OCV | sign-off setup +10.3 ps, TNS 0, on 71,400 timed endpoints | signoff_pass5, 0b7e42c |
-| hold at FF | sign-off +1.6 ps | signoff_pass5, 0b7e42c |
-| clk_fe 600 MHz, asynchronous | constrained; sign-off crossings finds every crossing synchronized | signoff_pass5, 0b7e42c |
-| shift mode at 100 MHz, 5 ns port budgets | met in sign-off; no path from a reset port to an output | signoff_pass5, 0b7e42c |
-| insertion delay at most 350 ps, every corner, registers and SRAM clock pins | routed: clk_core 305.2 ps SS, 207.7 FF, 239.8 TT; clk_fe 196.5, 131.1, 152.4 (flow/clock_latency.sh PASS); clock-pin slew at TT 73.4 ps at 5 pins (open) | signoff_pass5, 0b7e42c |
-| about 50,000 instances | 123,994 synthesized, 123,110 routed (open) | signoff_pass5, pass5, 0b7e42c |
-| detection at the six-sweep cap within 64,000 cycles | 61,760 by the model at the cap; the bench's stream run measures 51,672 | signoff_pass5, 0b7e42c |
+| clk_core 850 MHz at SS with OCV | sign-off setup +10.3 ps, TNS 0 | signoff_pass5b, 0b7e42c |
+| hold at FF | sign-off +5.1 ps | signoff_pass5b, 0b7e42c |
+| clk_fe 600 MHz, asynchronous | constrained; sign-off crossings finds every crossing synchronized | signoff_pass5b, 0b7e42c |
+| shift mode at 100 MHz, 5 ns port budgets | met in sign-off; no path from a reset port to an output | signoff_pass5b, 0b7e42c |
+| insertion delay at most 350 ps, every corner, registers and SRAM clock pins | routed: clk_core 305.1 ps SS, 207.7 FF, 239.8 TT; clk_fe 194.8, 130.2, 151.4 (flow/clock_latency.sh PASS); clock-pin slew at TT within 60 ps (sign-off clocks) | signoff_pass5b, 0b7e42c |
+| about 50,000 instances | 123,994 synthesized, 123,113 routed (open) | signoff_pass5b, 0b7e42c |
+| detection at the six-sweep cap within 64,000 cycles | 61,760 by the model at the cap; the bench's stream run measures 51,672 | signoff_pass5b, 0b7e42c |
 | sweep of 120 pairs within 10,000 cycles (two lanes) | 9,600 | model.schedule, 332c201 |
-| bank mapping and cycle comparison for four detections at a two-sweep cap | detections 2 to 4 equal to the model (the first is not compared) and all nine reports bit-identical on the RTL and on the routed netlist of pass5 ([doc/bank_map.rst](doc/bank_map.rst)) | make bank-map, pass5 |
-| testbench, coverage and mutants | 12 bench runs, 16 items; coverage and mutants pass (survivors 7, 20, 93, 95); gatesim 24 of 24 | signoff_pass5, 0b7e42c |
-| SLVT at most 25% of cells | 0.7% | pass5, 0b7e42c |
-| outline 1.5:1, 53% starting utilization, die at most 37,600 um2 | 235.98 by 158.76 um (37,464 um2), 52.8% at the floorplan, 60.0% routed | pass5, 0b7e42c |
-| signals on M1 to M7, M8 and M9 for power | routed on M2 to M7, 0 router violations; sign-off lvs and drc pass | pass5, signoff_pass5, 0b7e42c |
-| static IR drop at most 2% per rail | sign-off: VDD 1.51%, VSS 1.09%, at 65.2 mW; 1.44% VDD at the floorplan | signoff_pass5, 0b7e42c |
-| scan: every chain shifts | 8 chains, SCAN PASS on the routed netlist; 1,601 hold buffers at the tree | signoff_pass5, pass5, 0b7e42c |
-| electrical | every port buffered; no pin over the slew, capacitance or fanout limits in sign-off | signoff_pass5, 0b7e42c |
-| four-state runs | XSTATE PASS on the RTL with traffic; FAIL on the synthesized netlist, out_valid unknown from 15,340,920 ps (open) | signoff_pass5, 0b7e42c |
+| bank mapping and cycle comparison for four detections at a two-sweep cap | detections 2 to 4 equal to the model (the first is not compared) and all nine reports bit-identical on the RTL and on the routed netlist of pass5b ([doc/bank_map.rst](doc/bank_map.rst)) | make bank-map, pass5b |
+| testbench, coverage and mutants | 12 bench runs, 16 items; coverage and mutants pass (survivors 7, 20, 93, 95); gatesim 24 of 24 | signoff_pass5b, 0b7e42c |
+| SLVT at most 25% of cells | 0.7% | pass5b, 0b7e42c |
+| outline 1.5:1, 53% starting utilization, die at most 37,600 um2 | 235.98 by 158.76 um (37,464 um2), 52.8% at the floorplan, 60.0% routed | pass5b, 0b7e42c |
+| signals on M1 to M7, M8 and M9 for power | routed on M2 to M7, 0 router violations; sign-off lvs and drc pass | pass5b, signoff_pass5b, 0b7e42c |
+| static IR drop at most 2% per rail | sign-off: VDD 1.49%, VSS 1.20%, at 65.2 mW; 1.44% VDD at the floorplan | signoff_pass5b, 0b7e42c |
+| scan: every chain shifts | 8 chains, SCAN PASS on the routed netlist; 1,601 hold buffers at the tree | signoff_pass5b, pass5, 0b7e42c |
+| electrical | every port buffered; no pin over the slew, capacitance or fanout limits in sign-off | signoff_pass5b, 0b7e42c |
+| four-state runs | XSTATE PASS on the RTL with traffic; FAIL on the synthesized netlist, out_valid unknown from 15,340,920 ps, one counter bit that four-state simulation never clears (open) | signoff_pass5b, 0b7e42c |
 
 Open items are listed in [signoff/pending](signoff/pending), and every run that decided something has a record in [runs/](runs/index.rst).
 
