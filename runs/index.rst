@@ -30,7 +30,7 @@ run                    commit   stage reached   WNS (ps)    TNS (ps)   hold   ov
 `pass5`_               0b7e42c  GDS (ECO)       +10.3       0          +1.6   0         0      123,110 cells, 60.0% of the core
 `signoff_pass5`_       0b7e42c  sign-off        +10.3       0          +1.6   n/a       0      clock slew TT 73.4 ps; IR 1.51%
 `pass5b`_              0b7e42c  GDS (ECO 2)     +10.3       0          +5.1   0         0      123,113 cells, 60.0% of the core
-`signoff_pass5b`_      0b7e42c  sign-off        +10.3       0          +5.1   n/a       0      27 pass; stale clocks row only
+`signoff_pass5b`_      0b7e42c  sign-off        +10.3       0          +5.1   n/a       0      SIGNOFF PASS on the rerun
 =====================  =======  ==============  ==========  =========  =====  ========  =====  =====================================
 
 .. _synth_lanes: synth_lanes.rst

@@ -14,8 +14,16 @@ bank-map`` beside them. Verdict::
   fail pending/*: nothing fails under the pending row swale_doa:clocks: remove the row
 
 Clocks failed only on its pending row: the clock-pin slew at TT is now within
-60 ps at every flop. The row is removed. A whole run with the row removed was
-started at the end of the session and is not recorded here.
+60 ps at every flop. The row was removed, and a second whole ``signoff run
+signoff/swale_doa.toml -j 10`` on the same database and files (20 minutes)
+gave::
+
+  SIGNOFF PASS swale_doa: 29 passed; not applicable: frozen, antenna, rebuilt,
+  levels, faults
+
+The block is still not signed off, because the project's four-state run on
+the synthesized netlist fails (below), and signoff/pending keeps that row and
+the size row.
 
 ====================  ================================  ================================
 item                  pass5 (ECO 1, ae7a023)            pass5b (ECO 2, 314d6c6)

@@ -8,7 +8,7 @@ The picture shows run pass5b, the routed layout of RTL 0b7e42c (flow 314d6c6), w
 
 ## Status
 
-The block is not signed off. Run pass5 took RTL 0b7e42c through the flow and its post-route ECO stage to GDS, and one `make signoff` from an empty build folder ran the whole `signoff run` on it (run signoff_pass5). It left only the clock-pin slew at TT open, and a second ECO on the same routed database split the clk_fe leaves behind it (run pass5b). The whole `signoff run` on pass5b (run signoff_pass5b) passes 27 checks in both modes at every corner, among them setup, hold, slew, clocks, IR drop, the register comparison with the RTL, crossings, equivalence, LVS, DRC, gate-level simulation, coverage and mutants, and failed only on the clocks row of signoff/pending that nothing fell under any more. The row is removed, and the command has not been run again since. Open are the four-state run with traffic on the synthesized netlist, whose cause is found and whose fix needs a new layout, and the design's size, 2.5 times the plan (signoff/pending).
+The block is not signed off. Run pass5 took RTL 0b7e42c through the flow and its post-route ECO stage to GDS, and one `make signoff` from an empty build folder ran the whole `signoff run` on it (run signoff_pass5). It left only the clock-pin slew at TT open, and a second ECO on the same routed database split the clk_fe leaves behind it (run pass5b). The whole `signoff run` on pass5b (run signoff_pass5b) passes 27 checks in both modes at every corner, among them setup, hold, slew, clocks, IR drop, the register comparison with the RTL, crossings, equivalence, LVS, DRC, gate-level simulation, coverage and mutants, and failed only on the clocks row of signoff/pending that nothing fell under any more. With the row removed, a second whole run on the same database gave SIGNOFF PASS (29 passed). The block is still not signed off, because the project's four-state run fails on the synthesized netlist. Open are the four-state run with traffic on the synthesized netlist, whose cause is found and whose fix needs a new layout, and the design's size, 2.5 times the plan (signoff/pending).
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
