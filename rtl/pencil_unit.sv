@@ -1494,9 +1494,13 @@ module pencil_unit
 
   // QR iterations
   always_ff @(posedge gclk) begin
+    // The clear takes priority over the count. With the count first, the mapped clear of a count bit
+    // reduced to Q and not Q, which four-state simulation never resolves.
     if (rst || state == HESS) begin
       iteration <= '0;
       prev_valid <= 1'b0;
+    end else if (state == QR_ADD && tick == 8'(order) + 8'd6) begin
+      iteration <= iteration + 4'd1;
     end
     shift_value_q <= shift_value;
     if (state == QR_DECIDE && tick == 8'd3) begin
@@ -1510,9 +1514,6 @@ module pencil_unit
       prev_valid <= window_stop_q;
       prev_high <= window_high_q[1:0];
       prev_sub <= below_magnitude[window_high_q[1:0]];
-    end
-    if (state == QR_ADD && tick == 8'(order) + 8'd6) begin
-      iteration <= iteration + 4'd1;
     end
     if (!rst && (state == QR_LEFT || state == QR_RIGHT)) begin
       if (tick == 8'd43 && state == QR_LEFT) begin

@@ -36,11 +36,13 @@ No release has been made. Release 1.0 waits for a `make signoff` that signs the 
 
 ## RTL freeze
 
-The RTL is frozen at commit 501f962. Later RTL changes need a reason from a report, a review or a failing test, named in their commit. Three have followed. Commit 9c67333 registers the ingress's flush request, because the sign-off crossings check on the trial layout found the loader's request synchronizer fed by a decode of the ingress state, which can glitch. Its cycle timing is unchanged, and front sign-off passes on it.
+The RTL is frozen at commit 501f962. Later RTL changes need a reason from a report, a review or a failing test, named in their commit. Four have followed. Commit 9c67333 registers the ingress's flush request, because the sign-off crossings check on the trial layout found the loader's request synchronizer fed by a decode of the ingress state, which can glitch. Its cycle timing is unchanged, and front sign-off passes on it.
 
 Commit 5b58ed0 follows the whole sign-off run on pass 3 (runs/signoff_pass3.rst) and the open items of signoff/pending. In test mode the reset port is now sampled by the first hold flop of its reset synchronizer instead of bypassing it, so that no path runs from a reset port to an output port or into the other clock domain (the shift mode's 5 ns port budgets could not hold those paths). The FIFO's write pointer is cleared only once the flush request is three clk_fe edges old, which closes the repeated front-end reset hazard, and the pencil unit's rotation sines get a synchronous reset for the four-state run. Functional reset timing and every cycle count are unchanged.
 
 Commit 0b7e42c follows the whole sign-off run on pass 4 (runs/signoff_pass4.rst). The pencil unit's store read request, bank and address now come from flops set in the cycle before the read slot, because the decode of the pencil state reached the loader's grant and the write-data select of all eight banks within one cycle (setup -73.9 ps). Two assertions hold the registered request equal to the former decode on every bench run. The loader's payload counter and the pencil unit's QR iteration and index counters are also cleared in reset, since four-state simulation of the synthesized netlist could not resolve their state-decoded clears. Every cycle count is unchanged.
+
+The fourth follows the four-state run with traffic on the synthesized netlist of pass 5 (runs/signoff_pass5b.rst), in which bit 2 of the pencil unit's QR iteration counter was never cleared: its clear and its increment were separate if statements, and the mapped clear reduced to Q and not Q, which four-state simulation does not resolve. The increment is now the else branch of the clear. Only a reset that falls in the increment's cycle behaves differently (it now clears), and every cycle count is unchanged.
 
 ## Tools
 
