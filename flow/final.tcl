@@ -1,7 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 set final_dir $::env(FLOW_FINAL)
 file mkdir $final_dir
-read_db $build/eco.odb
+read_db $build/eco_fix/eco.odb
 
 # every supply pin on its net, every cell placed, every net routed
 global_connect

@@ -18,7 +18,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_
 
 export FLOW_BUILD FLOW_PLATFORM_DIR FLOW_SDC FLOW_THREADS FLOW_FINAL
 
-.PHONY: platform synth floorplan macros pins pdn gpl place ir-floorplan check-floorplan cts grt route eco final gds views
+.PHONY: platform synth floorplan macros pins pdn gpl place ir-floorplan check-floorplan cts grt route eco eco-fix final gds views
 
 platform:
 	@$(FLOW_STAGE) platform $(FLOW_STAMPS) "flow/setup_platform.sh flow/icg_clock_pin.py $(FLOW_HOME)/platforms/asap7/config.mk" \
@@ -101,8 +101,21 @@ eco: route
 	      { test -s $(FLOW_BUILD)/eco_stuck_nets.txt && \
 	        FLOW_ECO_STEP=route openroad -threads $(FLOW_ROUTE_THREADS) -exit -no_init flow/eco.tcl; }; }'
 
-final: eco
-	@$(FLOW_STAGE) final $(FLOW_STAMPS) "$(FLOW_STAMPS)/eco.hash flow/setup.tcl flow/final.tcl" "$(FLOW_FINAL)" -- \
+# second round on the routed block of the first: repeaters of failing paths
+# and slew misses move to their loads, slew is repaired, and the route step
+# of flow/eco.tcl routes and extracts the result in build/flow/eco_fix
+FLOW_ECO_FIX = $(FLOW_BUILD)/eco_fix
+
+eco-fix: eco
+	@$(FLOW_STAGE) eco_fix $(FLOW_STAMPS) "$(FLOW_STAMPS)/eco.hash flow/setup.tcl flow/eco.tcl flow/eco_fix.tcl flow/slvt_share.tcl $(FLOW_SDC)" "threads=$(FLOW_ROUTE_THREADS)" -- \
+	  sh -c 'rm -rf $(FLOW_ECO_FIX) && mkdir -p $(FLOW_ECO_FIX) && \
+	    FLOW_BUILD=$(FLOW_ECO_FIX) FLOW_ECO_SOURCE=$(FLOW_BUILD) openroad -threads $(FLOW_ROUTE_THREADS) -exit -no_init flow/eco_fix.tcl && \
+	    { FLOW_BUILD=$(FLOW_ECO_FIX) FLOW_ECO_STEP=route openroad -threads $(FLOW_ROUTE_THREADS) -exit -no_init flow/eco.tcl || \
+	      { test -s $(FLOW_ECO_FIX)/eco_stuck_nets.txt && \
+	        FLOW_BUILD=$(FLOW_ECO_FIX) FLOW_ECO_STEP=route openroad -threads $(FLOW_ROUTE_THREADS) -exit -no_init flow/eco.tcl; }; }'
+
+final: eco-fix
+	@$(FLOW_STAGE) final $(FLOW_STAMPS) "$(FLOW_STAMPS)/eco_fix.hash flow/setup.tcl flow/final.tcl" "$(FLOW_FINAL)" -- \
 	  openroad -threads $(FLOW_THREADS) -exit -no_init flow/final.tcl
 
 gds: final

@@ -59,7 +59,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 | `make place` | the same and then timing repair and legalization |
 | `make ir-floorplan` | static IR drop at the floorplan on the planned bump lattice |
 | `make check-floorplan` | holds the placed design to the floorplan, pin, layer, scan and Vt targets |
-| `make gds` | the clock tree, global and detailed routing, the post-route ECO stage (flow/eco.tcl: clock leaves, slew, setup and hold repair on extracted parasitics, incremental routing), fill, the final database, netlists and abstract in build/final, and the GDS |
+| `make gds` | the clock tree, global and detailed routing, the post-route ECO stage (flow/eco.tcl: clock leaves, slew, setup and hold repair on extracted parasitics, incremental routing), a second ECO round on its routed database (flow/eco_fix.tcl: repeaters of failing paths moved to their loads, repeaters over the slew limit split, then the same routing and extraction), fill, the final database, netlists and abstract in build/final, and the GDS |
 | `make views` | SPEF and Liberty views of build/final at SS, FF and TT, one corner a session |
 | `make handoff` | the hand-off views in build/handoff: GDS, routed netlist with and without supply pins, SDC for each mode, LEF abstract, Liberty and SPEF at SS, FF and TT ([doc/integration.rst](doc/integration.rst)) |
 | `make bank-map` | the workload on the RTL and on the routed netlist (tests/gate), and doc/bank_map.rst from their logs and the reference model |
