@@ -31,6 +31,8 @@ run                    commit   stage reached   WNS (ps)    TNS (ps)   hold   ov
 `signoff_pass5`_       0b7e42c  sign-off        +10.3       0          +1.6   n/a       0      clock slew TT 73.4 ps; IR 1.51%
 `pass5b`_              0b7e42c  GDS (ECO 2)     +10.3       0          +5.1   0         0      123,113 cells, 60.0% of the core
 `signoff_pass5b`_      0b7e42c  sign-off        +10.3       0          +5.1   n/a       0      SIGNOFF PASS on the rerun
+`pass6`_               4bcb6cc  GDS (ECO 2)     +6.0        0          +4.8   0         0      122,914 cells, 60.4% of the core
+`signoff_pass6`_       4bcb6cc  sign-off        +6.0        0          +4.8   n/a       0      SIGNOFF PASS, release 1.0
 =====================  =======  ==============  ==========  =========  =====  ========  =====  =====================================
 
 .. _synth_lanes: synth_lanes.rst
@@ -54,3 +56,5 @@ run                    commit   stage reached   WNS (ps)    TNS (ps)   hold   ov
 .. _signoff_pass5: signoff_pass5.rst
 .. _pass5b: pass5.rst
 .. _signoff_pass5b: signoff_pass5b.rst
+.. _pass6: pass6.rst
+.. _signoff_pass6: signoff_pass6.rst

@@ -2,37 +2,39 @@
 
 Swale-DOA is the single-snapshot matrix-pencil angle estimator of a 4D imaging radar processor. It takes detection records of 40 complex samples from one uniform line of virtual elements over a 128-bit stream on its own clock, makes the 50 by 16 Hankel matrix real by forward-backward averaging and the unitary transform, orthogonalizes it by one-sided Jacobi rotations on two rotation lanes, selects the model order from the singular values and solves the unitary matrix pencil for up to four direction cosines, which leave as 64-bit angle reports. The block is built for ASAP7 at 850 MHz with eight fakeram7_128x64 SRAMs. The design is described in [doc/specification.rst](doc/specification.rst) and its ports in [doc/interface.rst](doc/interface.rst).
 
-![routed layout](runs/pass5.png)
+![routed layout](runs/pass6.png)
 
-The picture shows run pass5b, the routed layout of RTL 0b7e42c (flow 314d6c6), with the cells coloured by unit: the parameter unit in red, the pencil unit in blue, the lanes in green, the loader in yellow, the FIFO in brown, the sequencer in teal, the store in purple and the egress in pink. The eight banks stand in two columns of four, the lanes, store and sequencer in the channel between them, the front end west and the parameter and pencil units east. Clock-tree, hold and fill cells are left out.
+The picture shows run pass6, the routed layout of RTL 4bcb6cc (flow 42f2d09), with the cells coloured by unit: the parameter unit in red, the pencil unit in blue, the lanes in green, the loader in yellow, the FIFO in brown, the sequencer in teal, the store in purple and the egress in pink. The eight banks stand in two columns of four, the lanes, store and sequencer in the channel between them, the front end west and the parameter and pencil units east. Clock-tree, hold and fill cells are left out.
 
 ## Status
 
-The block is not signed off. Run pass5 took RTL 0b7e42c through the flow and its post-route ECO stage to GDS, and one `make signoff` from an empty build folder ran the whole `signoff run` on it (run signoff_pass5). It left only the clock-pin slew at TT open, and a second ECO on the same routed database split the clk_fe leaves behind it (run pass5b). The whole `signoff run` on pass5b (run signoff_pass5b) passes 27 checks in both modes at every corner, among them setup, hold, slew, clocks, IR drop, the register comparison with the RTL, crossings, equivalence, LVS, DRC, gate-level simulation, coverage and mutants, and failed only on the clocks row of signoff/pending that nothing fell under any more. With the row removed, a second whole run on the same database gave SIGNOFF PASS (29 passed). The block is still not signed off, because the project's four-state run fails on the synthesized netlist. Open are the four-state run with traffic on the synthesized netlist, whose cause is found and whose fix needs a new layout, and the design's size, 2.5 times the plan (signoff/pending).
+The block is signed off. Run pass6 took RTL 4bcb6cc through the flow, the post-route ECO stage and its second round to GDS (runs/pass6.rst), and `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 42f2d09 with that build folder gave SIGNOFF PASS (28 checks passed) with the scan-shift, four-state, insertion-delay, final and IR scripts passing (runs/signoff_pass6.rst). The one open item of signoff/pending is the design's size, 2.5 times the plan.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| clk_core 850 MHz at SS with OCV | sign-off setup +10.3 ps, TNS 0 | signoff_pass5b, 0b7e42c |
-| hold at FF | sign-off +5.1 ps | signoff_pass5b, 0b7e42c |
-| clk_fe 600 MHz, asynchronous | constrained; sign-off crossings finds every crossing synchronized | signoff_pass5b, 0b7e42c |
-| shift mode at 100 MHz, 5 ns port budgets | met in sign-off; no path from a reset port to an output | signoff_pass5b, 0b7e42c |
-| insertion delay at most 350 ps, every corner, registers and SRAM clock pins | routed: clk_core 305.1 ps SS, 207.7 FF, 239.8 TT; clk_fe 194.8, 130.2, 151.4 (flow/clock_latency.sh PASS); clock-pin slew at TT within 60 ps (sign-off clocks) | signoff_pass5b, 0b7e42c |
-| about 50,000 instances | 123,994 synthesized, 123,113 routed (open) | signoff_pass5b, 0b7e42c |
-| detection at the six-sweep cap within 64,000 cycles | 61,760 by the model at the cap; the bench's stream run measures 51,672 | signoff_pass5b, 0b7e42c |
+| clk_core 850 MHz at SS with OCV | sign-off setup +6.0 ps, TNS 0 | signoff_pass6, 42f2d09 |
+| hold at FF | sign-off +4.8 ps | signoff_pass6, 42f2d09 |
+| clk_fe 600 MHz, asynchronous | constrained; sign-off crossings finds every crossing synchronized | signoff_pass6, 42f2d09 |
+| shift mode at 100 MHz, 5 ns port budgets | met in sign-off (setup +891.1 ps); no path from a reset port to an output | signoff_pass6, 42f2d09 |
+| insertion delay at most 350 ps, every corner, registers and SRAM clock pins | flow/clock_latency.sh PASS at SS, FF and TT; clock-pin slew 28.6 ps (sign-off clocks) | signoff_pass6, 42f2d09 |
+| about 50,000 instances | 123,805 synthesized, 122,914 logic cells routed (open) | signoff_pass6, 42f2d09 |
+| detection at the six-sweep cap within 64,000 cycles | 61,760 by the model at the cap; the bench's stream run measures 51,672 | signoff_pass6, 42f2d09 |
 | sweep of 120 pairs within 10,000 cycles (two lanes) | 9,600 | model.schedule, 332c201 |
-| bank mapping and cycle comparison for four detections at a two-sweep cap | detections 2 to 4 equal to the model (the first is not compared) and all nine reports bit-identical on the RTL and on the routed netlist of pass5b ([doc/bank_map.rst](doc/bank_map.rst)) | make bank-map, pass5b |
-| testbench, coverage and mutants | 12 bench runs, 16 items; coverage and mutants pass (survivors 7, 20, 93, 95); gatesim 24 of 24 | signoff_pass5b, 0b7e42c |
-| SLVT at most 25% of cells | 0.7% | pass5b, 0b7e42c |
-| outline 1.5:1, 53% starting utilization, die at most 37,600 um2 | 235.98 by 158.76 um (37,464 um2), 52.8% at the floorplan, 60.0% routed | pass5b, 0b7e42c |
-| signals on M1 to M7, M8 and M9 for power | routed on M2 to M7, 0 router violations; sign-off lvs and drc pass | pass5b, signoff_pass5b, 0b7e42c |
-| static IR drop at most 2% per rail | sign-off: VDD 1.49%, VSS 1.20%, at 65.2 mW; 1.44% VDD at the floorplan | signoff_pass5b, 0b7e42c |
-| scan: every chain shifts | 8 chains, SCAN PASS on the routed netlist; 1,601 hold buffers at the tree | signoff_pass5b, pass5, 0b7e42c |
-| electrical | every port buffered; no pin over the slew, capacitance or fanout limits in sign-off | signoff_pass5b, 0b7e42c |
-| four-state runs | XSTATE PASS on the RTL with traffic; FAIL on the synthesized netlist, out_valid unknown from 15,340,920 ps, one counter bit that four-state simulation never clears (open) | signoff_pass5b, 0b7e42c |
+| bank mapping and cycle comparison for four detections at a two-sweep cap | detections 2 to 4 equal to the model (the first is not compared) and all nine reports bit-identical on the RTL and on the routed netlist of pass6 ([doc/bank_map.rst](doc/bank_map.rst)) | make bank-map, pass6 |
+| testbench, coverage and mutants | 12 bench runs, 16 items; coverage and mutants pass (survivors 7, 20, 93, 95); gatesim 24 of 24 | signoff_pass6, 42f2d09 |
+| SLVT at most 25% of cells | 0.6% | signoff_pass6, 42f2d09 |
+| outline 1.5:1, 53% starting utilization, die at most 37,600 um2 | 235.17 by 158.22 um (37,209 um2), 53.2% at the floorplan, 60.4% routed | pass6, signoff_pass6 |
+| signals on M1 to M7, M8 and M9 for power | 0 router violations; sign-off routing, lvs and drc pass | signoff_pass6, 42f2d09 |
+| static IR drop at most 2% per rail | sign-off: VDD 1.55%, VSS 1.10%, at 65.4 mW; 1.42% VDD at the floorplan | signoff_pass6, 42f2d09 |
+| scan: every chain shifts | 8 chains, SCAN PASS on the routed netlist; 1,775 hold buffers at the tree | signoff_pass6, pass6 |
+| electrical | every port buffered; no pin over the slew, capacitance or fanout limits in sign-off | signoff_pass6, 42f2d09 |
+| four-state runs | XSTATE PASS on the RTL and on the synthesized netlist, with traffic | signoff_pass6, 42f2d09 |
 
 Open items are listed in [signoff/pending](signoff/pending), and every run that decided something has a record in [runs/](runs/index.rst).
 
-No release has been made. Release 1.0 waits for a `make signoff` that signs the block off.
+## Release 1.0
+
+Release 1.0 is commit 42f2d09 (RTL 4bcb6cc) with the records of run signoff_pass6. Signed off by SIGNOFF PASS and the project's own scripts: function, timing in both modes at SS, FF and TT, electrical, clocks, crossings, equivalence, the register comparison with the RTL, LVS, DRC, routing, IR drop, power and gate-level simulation. Not met is the planned size of about 50,000 instances (123,805 synthesized cells, signoff/pending). The hand-off views (`make handoff`) were built and read back on the pass6 database, and the views that rest on the typical-only SRAM model are marked as estimates ([doc/integration.rst](doc/integration.rst)). The figures of doc/integration.rst and doc/interface.rst are still those of run pass5b, apart from the bank map.
 
 ## RTL freeze
 
