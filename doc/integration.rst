@@ -9,13 +9,12 @@ The ports, packets and reports are specified in `the interface
 <specification.html>`_. This manual gives what the top level needs to place,
 route, time, test and power the block.
 
-Figures are named by their run. Run pass5b is the routed layout of RTL commit
-0b7e42c, built by the flow of commit 314d6c6, and the hand-off views described
-here were written from its final database. It is run pass5 with a second ECO
-that split four clk_fe tree leaves. Its synthesis keeps every flop
-unmerged and under its RTL name (commit d07c4e1), and an ECO stage
-(``flow/eco.tcl``) repairs the routed layout before the final database is
-written.
+Figures are named by their run. Run pass6 is the routed layout of RTL commit
+4bcb6cc, built by the flow of commit 42f2d09, and the hand-off views described
+here were written from its final database. Its synthesis keeps every flop
+unmerged and under its RTL name, and two ECO stages on the routed layout
+(``flow/eco.tcl`` and ``flow/eco_fix.tcl``) repair it before the final
+database is written. Run signoff_pass6 is the sign-off of that database.
 
 
 Hand-off views
@@ -64,6 +63,18 @@ netlist, the SPEF and ``swale_doa_shift.sdc``.
 ASAP7 has one set of extraction rules, so the three SPEF files hold the same
 parasitics and differ only in their header.
 
+The session that writes each model also reports its worst slacks, without
+port drivers. At FF it reads a hold slack of -1.5 ps on pass6, from
+``scan_in[2]`` to the scan input of
+``u_loader.u_transform.buffer[35][24]$_DFF_P_``, because an undriven input
+switches in zero time there. With the BUFx2_ASAP7_75t_R driver of the
+constraints the path passes, and run signoff_pass6 gives a worst hold slack
+of +4.8 ps at FF over the whole block. The hold times in the models are
+single values taken at that zero transition, so they are at least as strict
+as the block's real requirement for any driver that the top uses. The
+4.8 ps at FF is all the hold margin that the block keeps for differences
+between the top's timing of its internal paths and its own sign-off.
+
 
 Outline and pins
 ----------------
@@ -95,27 +106,28 @@ Clocks
 =========  =========  ==========  ===============  ===============  ===============  ==========
 Clock      Period     Frequency   Insertion SS     Insertion FF     Insertion TT     Budget
 =========  =========  ==========  ===============  ===============  ===============  ==========
-clk_core   1.176 ns   850 MHz     305.1 ps         207.7 ps         239.8 ps         350 ps
-clk_fe     1.666 ns   600 MHz     194.8 ps         130.2 ps         151.4 ps         350 ps
+clk_core   1.176 ns   850 MHz     306.1 ps         209.0 ps         241.1 ps         350 ps
+clk_fe     1.666 ns   600 MHz     193.4 ps         125.5 ps         148.1 ps         350 ps
 =========  =========  ==========  ===============  ===============  ===============  ==========
 
 The insertion delay is the latest clock arrival at any register or SRAM
 clock pin, with the 5% late derate of the constraints, measured by
-``flow/clock_latency.sh`` on the final database of run pass5b with extracted
-parasitics. The SRAM clock pins arrive at 280.3 to 305.1 ps at SS and the
-clk_core registers at 302.3 ps at the latest. The latest clk_core pin is an
-SRAM's at SS and TT and a register's at FF. Both clocks stay within the
-350 ps budget at every corner.
+``flow/clock_latency.sh`` on the final database of run pass6 with extracted
+parasitics, in one session for each corner. At SS the SRAM clock pins arrive
+at 282.6 to 306.1 ps and the clk_core registers at 259.1 to 304.5 ps, with a
+mean of 285.9 ps. The latest clk_core pin is an SRAM's at every corner, less
+than 2 ps after the latest register. Both clocks stay within the 350 ps
+budget at every corner.
 
 The timing models give the tree of each clock as the earliest and latest
 arrival of a rising edge at the block's clock sinks, without derates, from the
-hand-off views of the pass5b database:
+hand-off views of the pass6 database:
 
 =========  ==================  ==================  ==================
 Clock      SS (ps)             FF (ps)             TT (ps)
 =========  ==================  ==================  ==================
-clk_core   204.4 to 258.0      143.0 to 183.6      163.8 to 207.8
-clk_fe     94.5 to 152.0       67.7 to 109.3       76.4 to 123.0
+clk_core   201.7 to 258.9      144.0 to 184.8      163.3 to 209.0
+clk_fe     113.1 to 150.6      76.1 to 104.8       88.8 to 119.7
 =========  ==================  ==================  ==================
 
 The two clocks are asynchronous to each other. Every crossing inside the
@@ -239,7 +251,8 @@ number of inversions returns its data inverted at ``scan_out``.
 
 .. include:: integration_chains.inc
 
-``tests/scan/run.sh`` shifted every chain of the pass5b netlist (SCAN PASS).
+``tests/scan/run.sh`` shifted every chain of the pass6 netlist in run
+signoff_pass6 (SCAN PASS).
 Clock gates are opened by ``scan_en`` during shift.
 
 
@@ -260,16 +273,16 @@ moves onto the column. Each rail has 14 bumps in all. Each bump is given as
 source points on every M9 strap of its rail under its 16 um pad. The points,
 in um from the block's lower left corner, are in ``signoff/bumps.toml``,
 written by ``flow/bumps.py`` from the lattice of ``flow/ir_floorplan.tcl``.
-The sign-off run on pass5b found a worst static drop of 10.5 mV (1.49%) on VDD
-and 8.37 mV (1.20%) on VSS at TT, for 65.2 mW with 3 mW added for each SRAM.
+Run signoff_pass6 found a worst static drop of 10.84 mV (1.55%) on VDD and
+7.67 mV (1.10%) on VSS at TT, for 65.4 mW with 3 mW added for each SRAM.
 
 The drops of the levels add along every path from a bump to a cell pin. The
 specification gives the block's own levels, the mesh and the grid below it,
 the whole 2% of 0.7 V (14 mV) for each rail, counted from the bump sources
 on M9. A top level that feeds the block through anything other than bumps on
 that lattice adds its own drop on top. With the same 2% limit for the whole
-path, the top's share above the block's M9 is what pass5b leaves, 3.5 mV on VDD
-and 5.63 mV on VSS, and a different bump lattice needs the block's drop
+path, the top's share above the block's M9 is what pass6 leaves, 3.16 mV on
+VDD and 6.33 mV on VSS, and a different bump lattice needs the block's drop
 measured again.
 
 
@@ -289,17 +302,17 @@ Views and their checks
 ----------------------
 
 ``make handoff`` ends by reading every view back, and fails on any warning of
-the reading tools. It was run on the pass5b final database with one thread,
-and every check passed.
+the reading tools. It was run on the pass6 final database with eight
+threads, and every check passed.
 
 =========================  ===================================================================
 View                       Check
 =========================  ===================================================================
 GDS                        byte equal to the final GDS
 abstract                   read by ``read_lef``. All 222 pins have the layers and shapes of
-                           the database's pins. VDD has 19 shapes on M8, VSS has 20, and
-                           both have 29 on M9. M1 to M9 are obstructed over the whole
-                           outline.
+                           the database's pins. VDD and VSS have 19 shapes each on M8
+                           and 29 each on M9. M1 to M9 and the threshold-voltage
+                           implant layers are obstructed over the whole outline.
 timing models              read by ``read_liberty``. Each has 222 pins and 710 clocked arcs,
                            and all 75 outputs carry wire capacitance, which is zero in a
                            model written without parasitics.
@@ -308,26 +321,26 @@ netlist, SPEF, SDC         the netlist linked with the kit's LEF and SS Liberty,
                            ``check_setup -verbose`` clean in both modes
 =========================  ===================================================================
 
-The reference pins of the pass5b SDC files are these:
+The reference pins of the pass6 SDC files are these:
 
 =======  ==========  ================================================
 Mode     Clock       Reference pin
 =======  ==========  ================================================
-func     clk_core    ``u_sweep_seq.gen_alpha[2].alpha_odd[31]$_DFF_P_/CLK``
-func     clk_fe      ``u_fifo.memory[327]$_DFF_P_/CLK``
-shift    clk_core    ``u_sweep_seq.pencil_busy$_SDFF_PP0_/CLK``
-shift    clk_fe      ``u_ingress.skid_valid$_SDFF_PN0_/CLK``
+func     clk_core    ``u_pencil.rf[70][11]$_DFFE_PP_/CLK``
+func     clk_fe      ``u_fifo.memory[677]$_DFF_P_/CLK``
+shift    clk_core    ``u_sweep_seq.finish$_SDFFE_PP0P_/CLK``
+shift    clk_fe      ``u_rst_fe.hold_stage[0]$_DFF_P_/CLK``
 =======  ==========  ================================================
 
 On the netlist with the SS SPEF, the functional mode gives a worst setup
-slack of +10.3 ps and a worst hold slack of +28.6 ps, and the shift mode
-gives +961.9 ps and +28.6 ps. The functional setup figure equals that of the
-sign-off run on pass5b.
+slack of +6.0 ps and a worst hold slack of +25.9 ps, and the shift mode
+gives +891.1 ps and +23.3 ps. Both setup figures equal those of run
+signoff_pass6.
 
 OpenSTA passes no rising edge through an ICGx8DC clock gate whose SE pin is
 held at 1. In the shift mode as written, a plain OpenSTA session therefore
 leaves every register behind a clock gate without a clock, 31,815 endpoints on
-pass5. The sign-off command times them. The hand-off check holds the 1,501
-SE pins low in its own session, so that the clocks reach those registers, and
-the top must do the same or use a timer that propagates the clock through an
-open gate.
+pass5. The sign-off command times them. The hand-off check holds the 1,520
+SE pins of pass6 low in its own session, so that the clocks reach those
+registers, and the top must do the same or use a timer that propagates the
+clock through an open gate.

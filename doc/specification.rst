@@ -785,7 +785,8 @@ and each copy drives its registers without tree buffers. ASAP7 has no flip-flop 
 load enable, so every register group that loads as one is clocked through its
 own gate and needs no enable multiplexers. The gates were counted from the
 ``clock_gate`` instances in ``rtl/`` and agree with the 67 in the synthesized
-netlist of commit 59f0f16 at ``LANES`` = 2.
+netlist of run pass6 (RTL 4bcb6cc, ``LANES`` = 2), whose clock tree stage
+split them into 1,520 copies.
 
 ======================  ==================  ===================================================
 Module                  Gates               Registers behind the gates
@@ -828,6 +829,51 @@ reset in its enable, whether or not its flops have one.
 
 The bank arbiter accepts a lane's request only while the lane is active.
 
+
+Clock tree
+----------
+
+Each clock has a tree of its own, built on the clock port's net by the
+OpenROAD tree builder with sink clustering, from SLVT buffers (BUFx4 to
+BUFx16f, with a BUFx16f at the root). The clock wires are estimated at the
+resistance of M5, because the tree is routed on M4 to M7 and the platform
+would otherwise take that of M2. A BUFx16f beside each clock port drives the
+tree, so that the port sees one short wire.
+
+The tree ends at the clock gate copies and at the registers of the ungated
+clock. A copy drives its registers directly, and every copy of one gate has
+the gate's inputs.
+
+The banks' clock pins are taken off the clock net before the tree is built,
+because the tree builder gives macros a tree of their own, which clocked the
+banks well ahead of the registers that feed them. Afterwards each bank gets a
+BUFx16f beside its clock pin, fed from the leaf of the ungated clk_core tree
+whose driver is nearest to the pin.
+
+The tree builder's own latency balancing is switched off, because it
+overshoots on this design. The flow balances the branches instead. Every gate
+copy with its registers is one group, and the registers on each net of the
+ungated tree are another. In up to eight rounds, each group whose mean arrival
+lies below that of the latest group gets one more delay buffer at its entry,
+never past that mean and never above 320 ps. On pass6 this added 38 buffers to
+the clk_core tree and 6 to the clk_fe tree.
+
+The insertion delays of run pass6, measured by ``flow/clock_latency.sh`` on
+its final database with extracted parasitics and the 5% late derate of the
+constraints, are these. Each range runs from the earliest to the latest
+arrival at the sinks' clock pins.
+
+=========  ==========  ======  ================  ================  ================
+Clock      Sinks       Pins    SS (ps)           FF (ps)           TT (ps)
+=========  ==========  ======  ================  ================  ================
+clk_core   registers   15,568  259.1 to 304.5    174.8 to 208.7    203.1 to 240.9
+clk_core   SRAMs       8       282.6 to 306.1    188.6 to 209.0    220.4 to 241.1
+clk_fe     registers   1,327   166.2 to 193.4    102.5 to 125.5    124.2 to 148.1
+=========  ==========  ======  ================  ================  ================
+
+Both trees stay within the 350 ps limit at every corner. Run signoff_pass6
+reads a worst clock-pin slew of 28.6 ps and a skew of 41.6 ps.
+
 A clk_fe tree leaf can drive ten or more of the ICGx8DC copies, whose clock
 pins are large. After routing, the ECO stage replaces every tree buffer whose
 clock pins read over 65 ps of slew at SS with a BUFx24, because clock-pin slew
@@ -844,7 +890,7 @@ with its signal pins on the west edge in M4, so the eight banks take
 computes this from the synthesized netlist. The height is rounded to a whole
 number of row pairs (0.54 um) and the width to sites (0.054 um). The die adds
 a 2.16 um ring for the pins. The figures below are those of the floorplan and
-macro stages of run pass5 (commit 03204cc, ``LANES`` = 2).
+macro stages of run pass6 (RTL 4bcb6cc, flow 42f2d09, ``LANES`` = 2).
 
 The eight banks stand in two columns of four, centred vertically, two rows
 apart within a column, with their pin edges facing a central channel. The west
@@ -863,15 +909,15 @@ the three strips are equally full.
 =====================================  ===================  ==================================
 Quantity                               Value                Derivation
 =====================================  ===================  ==================================
-cell area                              16,013.2 um2         synthesized netlist
-core width by height                   231.66 by 154.44 um  1.5:1, rounded (35,778 um2)
-utilization                            52.8%                (16,013.2 + 2,889.2) / 35,778
-die                                    235.98 by 158.76 um  core and the 2.16 um ring (37,464 um2)
-logic area with scan flops             17,244.6 um2         each DFFHQN counted as its SDFH twin
-mean utilization of the free core      52.4%                17,244.6 / (35,778 - 2,889.2)
-ingress, FIFO and loader               1,695.0 um2          strip of 21.0 um plus the 2 um halo
-lanes, store and sequencer             3,787.6 um2          46.8 um plus a 2 um halo each side
-parameter, pencil and egress           11,762.0 um2         the 124.5 um east of the east column
+cell area                              16,003.3 um2         synthesized netlist
+core width by height                   230.85 by 153.90 um  1.5:1, rounded (35,528 um2)
+utilization                            53.2%                (16,003.3 + 2,889.2) / 35,528
+die                                    235.17 by 158.22 um  core and the 2.16 um ring (37,209 um2)
+logic area with scan flops             17,234.7 um2         each DFFHQN counted as its SDFH twin
+mean utilization of the free core      52.8%                17,234.7 / (35,528 - 2,889.2)
+ingress, FIFO and loader               1,694.9 um2          strip of 20.84 um plus the 2 um halo
+lanes, store and sequencer             3,787.6 um2          46.6 um plus a 2 um halo each side
+parameter, pencil and egress           11,752.2 um2         the 123.97 um east of the east column
 =====================================  ===================  ==================================
 
 The west strip and the channel are placement regions whose members are found
@@ -885,7 +931,7 @@ are legalized beside the cells that they serve. Every bank has a 2 um halo.
 A pocket above or below a column that is narrower than 15 um would trap logic
 that then routes around the banks, so a soft blockage keeps global placement
 out of it, and repair buffers may still use it. At the synthesized size the
-pockets are 33.2 um high, so they get no blockage and hold ordinary logic.
+pockets are about 33 um high, so they get no blockage and hold ordinary logic.
 The pockets beside the west column belong to neither region, so parameter-unit
 cells can fill them. A west region that also covered them (three boxes) let
 global placement put cells over the west banks, because the placer takes a
@@ -910,7 +956,7 @@ south         ``clk_core`` at the middle of the edge, and       20
 
 Pins are placed on M4 on the west and east edges and on M5 on the south edge,
 at least two tracks apart. The 133 west pins have 1.19 um each over the
-157.68 um die edge, far more than the M4 pitch. Signals are routed on M1 to
+158.22 um die edge, far more than the M4 pitch. Signals are routed on M1 to
 M7, and M8 and M9 carry power only.
 
 
@@ -939,7 +985,7 @@ M9 strap under its 16 um pad.
 
 The static drop is at most 2% of 0.7 V, 14 mV, on each rail, with 3 mW for
 each SRAM at one access per cycle. The eight SRAMs alone draw 24 mW, 34 mA at
-0.7 V, over the 0.0353 mm2 core, about 0.68 W/mm2, and they are concentrated
+0.7 V, over the 0.0355 mm2 core, about 0.68 W/mm2, and they are concentrated
 in the two bank columns. The drops of the levels add along
 every path from a bump to a pin, so the budget is split by level:
 
@@ -959,41 +1005,50 @@ the widest straps and a bump of each rail within 35 um of any point. The IR
 run at the floorplan takes the SRAM power above and a logic power estimated at
 an input activity of 0.1, with the cells spread evenly over the rows, and
 checks the worst drop of each rail against 14 mV. The share of each level is
-read from the node voltages by layer in its voltage file. On the floorplan of run pass5
-it reports a worst drop of 10.07 mV (1.44%) on VDD and 6.94 mV (0.99%) on VSS,
-for 32.1 mW in all.
+read from the node voltages by layer in its voltage file. On the floorplan of run pass6
+it reports a worst drop of 9.97 mV (1.42%) on VDD and 7.05 mV (1.01%) on VSS,
+for 32.7 mW in all (8.70 mW of logic). The sign-off of the routed layout, run
+signoff_pass6, reads 10.84 mV (1.55%) on VDD and 7.67 mV (1.10%) on VSS at
+65.4 mW.
 
 
 Size
 ----
 
-The table gives the cell counts of the ORFS synthesis of commit 59f0f16 at
-``LANES`` = 2 (ASAP7, LVT, slow corner), with the plan's estimates beside them.
-Counts are leaf cells of the netlist, clock gates included, and areas are the
-library areas.
+The table gives the cell counts of the synthesized netlist of run pass6 (RTL
+4bcb6cc, ``LANES`` = 2, ASAP7, LVT, slow corner), with the plan's estimates
+beside them. Counts are leaf cells of the netlist by instance name, clock gates
+included, and areas are the cells' outlines in the LEF.
 
 ===================================  ===============  ===========  ============
 Unit                                 Plan (cells)     Cells        Area (um2)
 ===================================  ===============  ===========  ============
-ingress and FIFO                     3,000            2,720        541
-loader                               5,000            6,239        913
-working store logic                  3,000            3,680        486
-sweep sequencer                      2,000            2,381        362
-lanes (2)                            16,000           21,546       2,723
-parameter unit                       9,000            46,707       5,763
-pencil unit                          6,000            37,818       4,793
-egress                               1,000            1,051        220
+ingress and FIFO                     3,000            2,739        544
+loader                               5,000            6,268        912
+working store logic                  3,000            3,677        493
+sweep sequencer                      2,000            2,446        367
+lanes (2)                            16,000           21,381       2,699
+parameter unit                       9,000            47,889       5,910
+pencil unit                          6,000            38,085       4,822
+egress                               1,000            1,104        223
 top and reset synchronizers                           216          35
-SRAMs                                                 8            2,752
-scan, clock tree, hold and repair    5,000            not yet
-total                                50,000           122,366      18,588
+SRAMs                                                 8            2,889
+scan, clock tree, hold and repair    5,000            see below
+total                                50,000           123,813      18,893
 ===================================  ===============  ===========  ============
 
-The same synthesis gives 133,731 cells at ``LANES`` = 3 and 144,884 at
-``LANES`` = 4, so a lane costs about 11,000 cells with its share of the
-sequencer. ``LANES`` is 2, the value nearest to the planned 50,000 once about
+Without the SRAMs the netlist has 123,805 cells, the figure that sign-off
+reports. Placement, the clock tree, hold repair and the ECO stages bring the
+routed layout of run signoff_pass6 to 122,914 logic cells and 60.4%
+utilization, fewer cells than synthesized, because the rebuffering of timing-driven
+placement removes about 12,600 buffers and inserts about 6,200. The synthesis of commit
+59f0f16 gave 122,366 cells at ``LANES`` = 2, 133,731 at ``LANES`` = 3 and
+144,884 at ``LANES`` = 4, so a lane costs about 11,000 cells with its share of
+the sequencer.
+
+``LANES`` is 2, the value nearest to the planned 50,000 once about
 5,000 cells are added for scan, the clock tree, the SRAM hold buffers
-(8 x 73 x 5, about 2,920) and repair. The block is still 2.4 times the planned
+(8 x 73 x 5, about 2,920) and repair. The block is still 2.5 times the planned
 size at that value. No logic is added or removed to reach a size, so the
 planned size is corrected to the synthesized count, and the floorplan is
 derived from the synthesized area.
@@ -1001,7 +1056,7 @@ derived from the synthesized area.
 Two units account for most of the excess. The parameter unit is fully
 pipelined for one request per cycle, with two dividers of 24 quotient bits
 side by side and a 26-bit square root, and its 20 divide stages and 13 root
-stages alone take 21,607 cells. The pencil unit holds its small matrices
-in a 124-entry register file of flip-flops and has a dot-product unit with two
-multipliers. Every adder is mapped as a Kogge-Stone prefix adder, because the
+stages alone took 21,607 cells in the synthesis of commit 59f0f16. The pencil
+unit holds its small matrices in a 124-entry register file of flip-flops and
+has a dot-product unit with two multipliers. Every adder is mapped as a Kogge-Stone prefix adder, because the
 ripple-carry chains of the stock full-adder map do not meet 850 MHz.

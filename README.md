@@ -34,7 +34,7 @@ Open items are listed in [signoff/pending](signoff/pending), and every run that 
 
 ## Release 1.0
 
-Release 1.0 is commit 42f2d09 (RTL 4bcb6cc) with the records of run signoff_pass6. Signed off by SIGNOFF PASS and the project's own scripts: function, timing in both modes at SS, FF and TT, electrical, clocks, crossings, equivalence, the register comparison with the RTL, LVS, DRC, routing, IR drop, power and gate-level simulation. Not met is the planned size of about 50,000 instances (123,805 synthesized cells, signoff/pending). The hand-off views (`make handoff`) were built and read back on the pass6 database, and the views that rest on the typical-only SRAM model are marked as estimates ([doc/integration.rst](doc/integration.rst)). The figures of doc/integration.rst and doc/interface.rst are still those of run pass5b, apart from the bank map.
+Release 1.0 is commit 42f2d09 (RTL 4bcb6cc) with the records of run signoff_pass6. Signed off by SIGNOFF PASS and the project's own scripts: function, timing in both modes at SS, FF and TT, electrical, clocks, crossings, equivalence, the register comparison with the RTL, LVS, DRC, routing, IR drop, power and gate-level simulation. Not met is the planned size of about 50,000 instances (123,805 synthesized cells, signoff/pending). The hand-off views (`make handoff`) were built and read back on the pass6 database, and the views that rest on the typical-only SRAM model are marked as estimates ([doc/integration.rst](doc/integration.rst)). The figures of doc/integration.rst and doc/specification.rst (insertion delays, IR drop, reference pins, pin and chain tables, floorplan and size) are those of runs pass6 and signoff_pass6, and doc/interface.rst holds no figure of a run.
 
 ## RTL freeze
 
