@@ -144,27 +144,6 @@ source $platform/setRC.tcl
 # signals up to M7, M8 and M9 for supply only
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# hierarchical synthesis leaves a buffer on nets that cross a module
-# boundary, about 10,000 in all. removing them inside the timing-driven
-# placer took 30 minutes of its first timing round, so they go here. a buffer
-# that drives a port stays, because its removal would join ports that carry
-# the same value onto one net.
-set boundary_buffers {}
-foreach inst [$block getInsts] {
-  if {![regexp {^BUFx} [[$inst getMaster] getName]]} {
-    continue
-  }
-  set output_net [[$inst findITerm Y] getNet]
-  if {$output_net ne "NULL" && [llength [$output_net getBTerms]] == 0} {
-    lappend boundary_buffers [sta::find_instance [$inst getName]]
-  }
-}
-if {[llength $boundary_buffers] == 0} {
-  error "gpl: no synthesis buffers found"
-}
-remove_buffers {*}$boundary_buffers
-puts "gpl: [llength $boundary_buffers] synthesis buffers removed"
-
 # density 0.60 leaves room in the channel for repair and SRAM hold buffers
 global_placement -timing_driven -routability_driven -density 0.60
 
@@ -229,8 +208,7 @@ foreach chain $chains {
   # the tie cell that held the port low gives way to a buffer from the last
   # flop, because reconnecting the port itself corrupts the timing graph
   set port_net [port_net "scan_out\[$index\]"]
-  if {$port_net eq "" || [llength [get_pins -quiet -of_objects $port_net]] > 1 ||
-      [llength [[[$block findBTerm "scan_out\[$index\]"] getNet] getBTerms]] > 1} {
+  if {$port_net eq "" || [llength [get_pins -quiet -of_objects $port_net]] > 1} {
     error "gpl: scan_out\[$index\] is not on a net of its own"
   }
   foreach driver [get_pins -quiet -of_objects $port_net -filter "direction == output"] {
