@@ -33,6 +33,9 @@ run                    commit   stage reached   WNS (ps)    TNS (ps)   hold   ov
 `signoff_pass5b`_      0b7e42c  sign-off        +10.3       0          +5.1   n/a       0      SIGNOFF PASS on the rerun
 `pass6`_               4bcb6cc  GDS (ECO 2)     +6.0        0          +4.8   0         0      122,914 cells, 60.4% of the core
 `signoff_pass6`_       4bcb6cc  sign-off        +6.0        0          +4.8   n/a       0      SIGNOFF PASS, release 1.0
+`gpl_trials`_          42f2d09  placement       -1,047.7    -1,047.7   n/a    n/a       n/a    gpl 2,207 s; trial 404 s, scan_out
+`pass7`_               c31769b  GDS (ECO 2)     +8.5        0          +1.9   0         0      123,358 cells, 60.4% of the core
+`signoff_pass7`_       c31769b  sign-off        +8.5        0          -21.6  n/a       0      shift hold on rst_core_n; reverted
 =====================  =======  ==============  ==========  =========  =====  ========  =====  =====================================
 
 .. _synth_lanes: synth_lanes.rst
@@ -58,3 +61,6 @@ run                    commit   stage reached   WNS (ps)    TNS (ps)   hold   ov
 .. _signoff_pass5b: signoff_pass5b.rst
 .. _pass6: pass6.rst
 .. _signoff_pass6: signoff_pass6.rst
+.. _gpl_trials: gpl_trials.rst
+.. _pass7: pass7.rst
+.. _signoff_pass7: signoff_pass7.rst

@@ -70,4 +70,4 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
 The reference model runs on its own as `python3 -m model BEATS.hex`.
 
-On eight threads `make ci` took 3,374 s (56 minutes) on the last landing, from a clean checkout. Its stages on run pass5 were synthesis 312 s, floorplan to power grid about 2 minutes and global placement 1,998 s, with the front sign-off (about 10 minutes) beside them, then the floorplan check and the early sign-off run, about 4 minutes. That is still well over the 20 minutes aimed at, because global placement itself takes over half an hour: the timing-driven placer repairs the netlist virtually at each of its timing rounds, single-threaded, for 118,000 cells. `make gds` adds about 85 minutes (pass5: placement repair 1 minute, tree 8, global route 11, detailed route 32 on twelve threads, ECO 24) and needs about 23 GB for detailed routing. The whole `signoff run` took 22 minutes on pass5, and `make signoff` with the views and the project's own scripts about 50.
+On eight threads `make ci` took 3,374 s (56 minutes) on the last landing, from a clean checkout. Its stages on run pass5 were synthesis 312 s, floorplan to power grid about 2 minutes and global placement 1,998 s, with the front sign-off (about 10 minutes) beside them, then the floorplan check and the early sign-off run, about 4 minutes. That is still well over the 20 minutes aimed at, because global placement itself takes over half an hour. A profile of the stage (runs/gpl_trials.rst) puts 1,832 of its 2,207 s in the first timing round's rebuffering, which removes the 10,345 buffers that hierarchical synthesis leaves on module boundaries. Removing them ahead of global placement (commit c31769b, run pass7) cut the stage to 429 s and the flow from synthesis to global placement to 948 s, but that run's sign-off failed on a shift-mode hold path from `rst_core_n` to the core reset synchronizer (-21.6 ps at FF, runs/signoff_pass7.rst), so the change was taken back. The flow repairs hold only with the functional constraints, where that path is disabled by `test_mode`, and on pass6 it passes without repair (+16.3 ps in OpenSTA). This is a known weakness of the release 1.0 flow. `make gds` adds about 85 minutes (pass5: placement repair 1 minute, tree 8, global route 11, detailed route 32 on twelve threads, ECO 24) and needs about 23 GB for detailed routing. The whole `signoff run` took 22 minutes on pass5, and `make signoff` with the views and the project's own scripts about 50.
