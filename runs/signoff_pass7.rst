@@ -53,7 +53,8 @@ utilization               60.4%                 60.4%
 placed cells              123,350               123,848
 ========================  ====================  ====================
 
-The project's own scripts after the command:
+The project's own scripts after the command all passed, and ``make signoff``
+failed on the command's verdict alone:
 
 ==================================  ===============================================
 Script                              Result
@@ -65,7 +66,7 @@ flow/clock_latency.sh               PASS at SS, FF and TT; clk_core latest 346.6
                                     at SS (bank 5), 228.6 at FF, 262.2 at TT;
                                     clk_fe 188.5, 123.0 and 144.7 ps
 flow/check_final.tcl                0 misses, 60.4%, SLVT 1.2%
-IR run at the floorplan             not read before this record was written
+IR run at the floorplan             VDD 9.97 mV (1.42%), VSS 7.05 mV (1.01%), pass
 ==================================  ===============================================
 
 The SRAM clock pins reach 346.6 ps at SS, 40 ps later than on pass6 and
