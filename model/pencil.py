@@ -104,6 +104,45 @@ def form_pencil(columns):
     return matrix
 
 
+# null vectors of K1, K2, K1 + K2 and K1 - K2, the directions at which each orientation's left
+# matrix loses rank (u = +-1, 0, -1/2 and 1/2)
+NULL_VECTORS = [
+    [0] * 8 + [-1, 1] * 4,
+    [1] * 8 + [0] * 8,
+    [1, -1, -1, 1] * 2 + [-1, -1, 1, 1] * 2,
+    [-1, 1, 1, -1] * 2 + [-1, -1, 1, 1] * 2,
+]
+
+ORIENTATIONS = 4
+
+
+def orientation(columns):
+    # the orientation whose null vector has the least weight in the signal subspace, so that no
+    # target lies near the direction at which its left matrix loses rank. The last two null
+    # vectors are twice as long, and their orientations leave eigenvalues near +-2 with a coarser
+    # mantissa, so their weight counts twice.
+    weights = []
+    for index, vector in enumerate(NULL_VECTORS):
+        weight = 0
+        for e in columns:
+            projection = sum(n * value for n, value in zip(vector, e))
+            weight += projection * projection
+        weights.append(weight if index < 2 else weight << 1)
+    return min(range(ORIENTATIONS), key=lambda index: weights[index])
+
+
+def orient(matrix, order, index):
+    # left and right matrices of the pencil: (B1, B2), (B2, B1), ((B1 + B2) / 2, B2), ((B1 - B2) / 2, B2)
+    if index == 1:
+        return [row[order:] + row[:order] for row in matrix]
+    if index >= 2:
+        sign = 1 if index == 2 else -1
+        for row in matrix:
+            for j in range(order):
+                row[j] = sat(rnd_shift(row[j] + sign * row[order + j], 1), 16)
+    return matrix
+
+
 def tree_pairs(column):
     # level l pairs rows (p, p + 2^l), p = column + 2^(l+1) i; row `column` survives every level
     levels = []
@@ -284,12 +323,18 @@ def atan_unit(t):
     return rnd_shift(t * acc, 16)
 
 
-def direction(value, point):
-    # octant reduction: the unit arctangent sees min/max of |lambda| and 1
-    magnitude = abs(value)
+def direction(value, point, index=0):
+    # lambda = tan(pi u / 2) from the pencil's eigenvalue phi = value * 2^-point: phi, 1 / phi,
+    # phi / (2 - phi) or phi / (2 + phi) for the four orientations. The octant reduction gives the
+    # unit arctangent min/max of the magnitudes of numerator and denominator.
     one = 1 << point
-    swapped = magnitude > one
-    numerator, denominator = (one, magnitude) if swapped else (magnitude, one)
+    numerator, denominator = [(value, one), (one, value), (value, 2 * one - value), (value, 2 * one + value)][index]
+    negative = (numerator < 0) != (denominator < 0)
+    numerator = abs(numerator)
+    denominator = abs(denominator)
+    swapped = numerator > denominator
+    if swapped:
+        numerator, denominator = denominator, numerator
     shift = bitlen(denominator) - 24
     if shift >= 0:
         numerator >>= shift
@@ -301,12 +346,12 @@ def direction(value, point):
     angle = atan_unit(t)
     if swapped:
         angle = (1 << ATAN_FRACTION) - angle
-    if value < 0:
+    if negative:
         angle = -angle
     return sat(rnd_shift(angle, ATAN_FRACTION - 15), 16)
 
 
-def solve_from_psi(psi):
+def solve_from_psi(psi, index=0):
     order = len(psi)
     matrix, shift = normalize(psi)
     hessenberg(matrix)
@@ -314,9 +359,9 @@ def solve_from_psi(psi):
     point = 25 - shift
     targets = []
     for value, status in eigenvalues(matrix):
-        u = direction(value, point) if status != STATUS_UNRESOLVED else 0
+        u = direction(value, point, index) if status != STATUS_UNRESOLVED else 0
         targets.append((u, status, value, point))
-    return dict(targets=targets, matrix=matrix, shift=shift, trace=trace)
+    return dict(targets=targets, matrix=matrix, shift=shift, trace=trace, orientation=index)
 
 
 def pencil_cycles(order, malformed=False):
@@ -327,6 +372,7 @@ def pencil_cycles(order, malformed=False):
         return ORDER_CYCLES + 1 + 2
     cycles = ORDER_CYCLES
     cycles += 36 * order + 2 + DRAIN
+    cycles += 15 * order + DRAIN - 1
     for k in range(order):
         frame = 2 * (2 * order - k)
         for pairs in tree_pairs(k):
@@ -353,9 +399,10 @@ def pencil(alpha, V, tau, e, sweeps, tag):
 
     kept = rank(alpha)[:order]
     columns = [[int(V[row][column]) for row in range(16)] for _, column in kept]
-    matrix = least_squares(form_pencil(columns), order)
+    index = orientation(columns)
+    matrix = least_squares(orient(form_pencil(columns), order, index), order)
     psi = back_substitute(matrix, order)
-    solved = solve_from_psi(psi)
+    solved = solve_from_psi(psi, index)
 
     targets = solved["targets"]
     ordered = sorted(range(order), key=lambda i: targets[i][0])

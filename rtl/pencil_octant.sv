@@ -2,59 +2,70 @@ module pencil_octant (
   input  logic               clk,
   input  logic signed [26:0] value,
   input  logic [4:0]         point,
+  input  logic [1:0]         orientation,
   output logic [23:0]        numerator,
   output logic [23:0]        denominator,
   output logic               swapped,
   output logic               negative
 );
 
-  // |lambda| = |value| / 2^point against 1, smaller over larger, both scaled to 24 bits
-
-  logic [26:0] magnitude;
-  logic [4:0]  magnitude_length;
-
-  assign magnitude = value < 0 ? 27'(-value) : 27'(value);
-
-  always_comb begin
-    magnitude_length = 5'd0;
-    for (int i = 0; i < 27; i++) begin
-      if (magnitude[i]) begin
-        magnitude_length = 5'(i + 1);
-      end
-    end
-  end
-
-  // magnitude and length registered, comparison and scaling in the next cycle
-  logic [26:0] magnitude_q;
-  logic [4:0]  magnitude_length_q;
-
-  always_ff @(posedge clk) begin
-    negative <= value < 0;
-    magnitude_q <= magnitude;
-    magnitude_length_q <= magnitude_length;
-  end
+  // lambda = tan(pi u / 2) as y / x from the eigenvalue phi = value / 2^point of each orientation:
+  // phi / 1, 1 / phi, phi / (2 - phi) and phi / (2 + phi). The smaller magnitude goes over the
+  // larger, both scaled to 24 bits.
 
   // the point only changes between detections, so its terms are registered
-  logic [26:0] one;
-  logic [26:0] fraction_mask;
-  logic [4:0]  one_length;
+  logic signed [27:0] one;
+  logic signed [27:0] two;
 
   always_ff @(posedge clk) begin
-    one <= 27'd1 << point;
-    fraction_mask <= (27'd1 << point) - 27'd1;
-    one_length <= point + 5'd1;
+    one <= 28'sd1 <<< point;
+    two <= 28'sd2 <<< point;
   end
 
-  // |lambda| > 1 when the magnitude is longer than 2^point, or as long with a lower bit set
+  logic signed [27:0] y;
+  logic signed [27:0] x;
+
+  always_comb begin
+    y = 28'(value);
+    x = one;
+    case (orientation)
+      2'd1: begin
+        y = one;
+        x = 28'(value);
+      end
+      2'd2: x = two - 28'(value);
+      2'd3: x = two + 28'(value);
+      default: begin
+      end
+    endcase
+  end
+
+  // magnitudes registered, comparison and scaling in the next cycle
+  logic [26:0] y_magnitude;
+  logic [26:0] x_magnitude;
+
+  always_ff @(posedge clk) begin
+    negative <= (y < 0) != (x < 0);
+    y_magnitude <= 27'(y < 0 ? -y : y);
+    x_magnitude <= 27'(x < 0 ? -x : x);
+  end
+
   logic [26:0] lesser;
   logic [26:0] greater;
   logic [4:0]  length;
 
-  assign swapped = magnitude_length_q > one_length
-                || (magnitude_length_q == one_length && (magnitude_q & fraction_mask) != 27'd0);
-  assign lesser = swapped ? one : magnitude_q;
-  assign greater = swapped ? magnitude_q : one;
-  assign length = swapped ? magnitude_length_q : one_length;
+  assign swapped = y_magnitude > x_magnitude;
+  assign lesser = swapped ? x_magnitude : y_magnitude;
+  assign greater = swapped ? y_magnitude : x_magnitude;
+
+  always_comb begin
+    length = 5'd0;
+    for (int i = 0; i < 27; i++) begin
+      if (greater[i]) begin
+        length = 5'(i + 1);
+      end
+    end
+  end
 
   always_comb begin
     if (length >= 5'd24) begin

@@ -48,6 +48,7 @@ module pencil_unit
     COUNT,
     ORDER,
     READ,
+    ORIENT,
     LEAST,
     BACK,
     NORM,
@@ -195,6 +196,18 @@ module pencil_unit
   logic [4:0] op_word;
   logic [3:0] op_slot;
   logic       op_live;
+
+  // orientation of the pencil, from the weight of each column on four null vectors
+  logic signed [18:0] sum_ones;
+  logic signed [18:0] sum_split;
+  logic signed [18:0] sum_alternate;
+  logic signed [18:0] sum_pairs;
+  logic signed [19:0] projection;
+  logic [39:0]        square;
+  logic [40:0]        weight [4];
+  logic [1:0]         orientation;
+  logic [3:0]         orient_row;
+  logic [1:0]         orient_column;
 
   logic [1:0] column;
   logic [1:0] level;
@@ -492,6 +505,7 @@ module pencil_unit
     .clk         (gclk),
     .value       (eig_value[octant_index]),
     .point       (5'(5'd25 - 5'(norm_shift))),
+    .orientation (orientation),
     .numerator   (octant_numerator),
     .denominator (octant_denominator),
     .swapped     (octant_swapped),
@@ -615,6 +629,10 @@ module pencil_unit
     op_live = state == READ && tick >= 8'd3 && op_word < 5'({order, 2'b00});
   end
 
+  function automatic logic [6:0] exchanged(input logic [6:0] address, input logic [2:0] half);
+    exchanged = {address[6:3], address[2:0] < half ? address[2:0] + half : address[2:0] - half};
+  endfunction
+
   // operation select
   logic [1:0] rotation_row;
   logic [1:0] rotation_column;
@@ -684,6 +702,23 @@ module pencil_unit
             op_m1 = -HALF_ROOT_TWO;
             op_address = {4'd7, 3'(order) + 3'(read_column)};
           end
+        end
+      end
+
+      ORIENT: begin
+        // left matrix (B1 + B2) / 2 or (B1 - B2) / 2 in place of B1; the other orientations write nothing
+        if (tick < 8'd15 * 8'(order)) begin
+          rf_a_address = {orient_row, 1'b0, orient_column};
+          rf_b_address = {orient_row, 3'(order) + 3'(orient_column)};
+          op_valid = 1'b1;
+          op_kind = KIND_SHORT;
+          op_write = orientation[1];
+          op_shift = 5'd1;
+          op_m1 = 18'sd1;
+          x_source = SOURCE_A;
+          op_m2 = orientation == 2'd3 ? -18'sd1 : 18'sd1;
+          y_source = SOURCE_B;
+          op_address = {orient_row, 1'b0, orient_column};
         end
       end
 
@@ -991,6 +1026,13 @@ module pencil_unit
       default: begin
       end
     endcase
+
+    // the second orientation solves B2 psi = B1, with the column halves exchanged
+    if (orientation == 2'd1 && (state == LEAST || state == BACK)) begin
+      rf_a_address = exchanged(rf_a_address, order);
+      rf_b_address = exchanged(rf_b_address, order);
+      op_address = exchanged(op_address, order);
+    end
   end
 
   // read stage: register-file and wide-register operands are read one cycle after the select
@@ -1118,6 +1160,9 @@ module pencil_unit
 
   // parameter requests
   logic [23:0] div_numerator;
+  logic [6:0]  pivot_address;
+
+  assign pivot_address = orientation == 2'd1 ? {2'b00, back_row, 3'(back_row) + order} : 7'(9 * back_row);
   logic [47:0] dot_magnitude;
 
   assign dot_magnitude = dot_value < 0 ? 48'(-dot_value) : 48'(dot_value);
@@ -1135,7 +1180,7 @@ module pencil_unit
       req_op <= OP_DIV;
       req_id <= PENCIL_ID;
       req_a <= 52'(div_numerator);
-      req_b <= 40'(16'(rf[9*back_row]));
+      req_b <= 40'(16'(rf[pivot_address]));
     end else if (dot_valid && dot_kind == KIND_SQRT) begin
       req_valid <= 1'b1;
       req_op <= OP_SQRT;
@@ -1203,6 +1248,12 @@ module pencil_unit
         end
         READ: begin
           if (tick == 8'd36 * 8'(order) + 8'd8) begin
+            state <= ORIENT;
+            tick <= '0;
+          end
+        end
+        ORIENT: begin
+          if (tick == 8'd15 * 8'(order) + 8'd5) begin
             state <= LEAST;
             tick <= '0;
           end
@@ -1369,6 +1420,100 @@ module pencil_unit
     if (pn_rvalid) begin
       word_data <= pn_rdata;
       carry <= word_data[63:48];
+    end
+  end
+
+  // null-vector projections of each column: rows 0 to 7 by (1 1 1 1) and (1 -1 -1 1), rows 8 to 15
+  // by (-1 1 -1 1) and (-1 -1 1 1), summed over the column's two words of each half
+  logic signed [17:0] word_ones;
+  logic signed [17:0] word_split;
+  logic signed [17:0] word_alternate;
+  logic signed [17:0] word_pairs;
+  logic               word_first;
+  logic [2:0]         square_index;
+  logic [2:0]         square_index_q;
+  logic [2:0]         weight_index;
+
+  assign word_ones = 18'(element[1]) + 18'(element[2]) + 18'(element[3]) + 18'(element[4]);
+  assign word_split = 18'(element[1]) - 18'(element[2]) - 18'(element[3]) + 18'(element[4]);
+  assign word_alternate = -18'(element[1]) + 18'(element[2]) - 18'(element[3]) + 18'(element[4]);
+  assign word_pairs = -18'(element[1]) - 18'(element[2]) + 18'(element[3]) + 18'(element[4]);
+  assign word_first = !read_part[0];
+
+  always_ff @(posedge gclk) begin
+    if (op_live && op_slot == 4'd0) begin
+      if (!read_part[1]) begin
+        sum_ones <= (word_first ? 19'sd0 : sum_ones) + 19'(word_ones);
+        sum_split <= (word_first ? 19'sd0 : sum_split) + 19'(word_split);
+      end else begin
+        sum_alternate <= (word_first ? 19'sd0 : sum_alternate) + 19'(word_alternate);
+        sum_pairs <= (word_first ? 19'sd0 : sum_pairs) + 19'(word_pairs);
+      end
+    end
+  end
+
+  // after a column's last word: one projection a cycle, squared, then added to its weight
+  assign square_index = op_live && read_part == 2'd3 && op_slot >= 4'd1 && op_slot <= 4'd4 ? 3'(op_slot - 4'd1) : 3'd4;
+
+  always_ff @(posedge gclk) begin
+    case (square_index[1:0])
+      2'd0: projection <= 20'(sum_alternate);
+      2'd1: projection <= 20'(sum_ones);
+      2'd2: projection <= 20'(sum_pairs) + 20'(sum_split);
+      default: projection <= 20'(sum_pairs) - 20'(sum_split);
+    endcase
+    square <= 40'(projection * projection);
+    if (state != READ) begin
+      square_index_q <= 3'd4;
+      weight_index <= 3'd4;
+    end else begin
+      square_index_q <= square_index;
+      weight_index <= square_index_q;
+    end
+  end
+
+  // the weights on K1 + K2 and K1 - K2 count twice (their vectors are twice as long, and their
+  // eigenvalues near +-2 keep a coarser mantissa); ties keep the lower orientation
+  logic [41:0] scaled [4];
+  logic [1:0]  lightest;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      scaled[i] = i < 2 ? 42'(weight[i]) : {weight[i], 1'b0};
+    end
+    lightest = 2'd0;
+    for (int i = 1; i < 4; i++) begin
+      if (scaled[i] < scaled[lightest]) begin
+        lightest = 2'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (state != READ && state != ORIENT) begin
+      for (int i = 0; i < 4; i++) begin
+        weight[i] <= '0;
+      end
+    end else if (!weight_index[2]) begin
+      weight[weight_index[1:0]] <= weight[weight_index[1:0]] + 41'(square);
+    end
+    if (state == IDLE) begin
+      orientation <= '0;
+    end else if (state == READ && tick == 8'd36 * 8'(order) + 8'd4) begin
+      orientation <= lightest;
+    end
+  end
+
+  // orientation pass, row by row
+  always_ff @(posedge gclk) begin
+    if (state != ORIENT) begin
+      orient_row <= '0;
+      orient_column <= '0;
+    end else if (3'(orient_column) == order - 3'd1) begin
+      orient_column <= '0;
+      orient_row <= orient_row + 4'd1;
+    end else begin
+      orient_column <= orient_column + 2'd1;
     end
   end
 

@@ -287,22 +287,35 @@ def build(lanes):
                                rotation["sweeps"], 0)
         return result.get("solved")
 
-    # a target near endfire puts psi at the largest exponent, so the point is at its smallest and a
-    # second eigenvalue between 1 and 2 has exactly as many bits as the one it is compared with
+    # magnitudes of one bit length at the octant reduction, |y| > |x|, with the denominator formed by
+    # the adder of the K1 + K2 and K1 - K2 orientations in one record and taken as 1 in another
+    def octant_terms(value, point, index):
+        one = 1 << point
+        return [(value, one), (one, value), (value, 2 * one - value), (value, 2 * one + value)][index]
+
     equal_length = []
-    for attempt in range(60):
-        directions = [[-0.997, -0.6], [0.997, 0.6], [-0.998, -0.65], [0.996, 0.55]][attempt % 4]
-        samples = targets(directions, [6000.0, 12000.0], 20.0)
+    kinds = set()
+    for attempt in range(200):
+        directions = [[-0.998, 0.0, -0.6], [0.998, 0.0, 0.6], [0.35, 0.6], [-0.3, -0.62]][attempt % 4]
+        samples = targets(directions, [12000.0] * len(directions), 5.0)
         result = solved(samples, 1)
-        if result and any(point == SMALLEST_POINT and 1 << SMALLEST_POINT < abs(value) < 1 << (SMALLEST_POINT + 1)
-                          and status != STATUS_UNRESOLVED for _, status, value, point in result["targets"]):
-            equal_length.append(samples)
-            if len(equal_length) == 2:
+        if not result:
+            continue
+        index = result["orientation"]
+        kind = "adder" if index >= 2 else "one"
+        if kind in kinds:
+            continue
+        for value, status, _, point in [(t[2], t[1], t[2], t[3]) for t in result["targets"]]:
+            y, x = octant_terms(value, point, index)
+            if status != STATUS_UNRESOLVED and abs(y) > abs(x) and abs(y).bit_length() == abs(x).bit_length():
+                equal_length.append(samples)
+                kinds.add(kind)
                 break
-    notes.append(f"octant: {len(equal_length)} records with |lambda| in (1, 2) at the smallest point "
-                 f"in {attempt + 1} records")
-    if len(equal_length) < 2:
-        problems.append("no record puts an eigenvalue in (1, 2) at the smallest point")
+        if len(kinds) == 2:
+            break
+    notes.append(f"octant: {len(equal_length)} records with |y| > |x| of one length in {attempt + 1} records")
+    if len(kinds) < 2:
+        problems.append("no record gives magnitudes of one length at the octant reduction in both orientation kinds")
 
     # a 2 by 2 block that starts at row 1, below a split 1 by 1 block
     inner_block = []

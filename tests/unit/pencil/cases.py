@@ -107,6 +107,8 @@ for r in range(7):
 K1[7][7] = np.sqrt(0.5)
 K2[7][15] = -np.sqrt(0.5)
 
+NULL_VECTORS = np.array(pencil.NULL_VECTORS, dtype=float)
+
 
 def reference(alpha, v, tau):
     # float64 version of the same algorithm
@@ -115,16 +117,33 @@ def reference(alpha, v, tau):
         return []
     columns = [c for _, c in pencil.rank(alpha)[:order]]
     e = np.asarray(v, dtype=float)[:, columns] / 16384
-    psi = np.linalg.lstsq(K1 @ e, K2 @ e, rcond=None)[0]
-    return reference_from_psi(psi)
+    index = orientation(e)
+    left, right = [(K1, K2), (K2, K1), ((K1 + K2) / 2, K2), ((K1 - K2) / 2, K2)][index]
+    psi = np.linalg.lstsq(left @ e, right @ e, rcond=None)[0]
+    return reference_from_psi(psi, index)
 
 
-def reference_from_psi(psi):
+def orientation(e):
+    # the specification's choice of pencil: the least weight of E on the null vectors of K1, K2,
+    # K1 + K2 and K1 - K2, the last two counted twice
+    weights = [np.sum((vector @ e) ** 2) * (1 if index < 2 else 2) for index, vector in enumerate(NULL_VECTORS)]
+    return int(np.argmin(weights))
+
+
+def reference_from_psi(psi, index=0):
+    # lambda = tan(pi u / 2) from an eigenvalue phi of the oriented pencil
     result = []
-    for lam in np.linalg.eigvals(psi):
-        status = pencil.STATUS_MERGED if abs(lam.imag) > 1e-9 else pencil.STATUS_VALID
-        result.append((2 / np.pi * np.arctan(lam.real), status))
+    for phi in np.linalg.eigvals(psi):
+        status = pencil.STATUS_MERGED if abs(phi.imag) > 1e-9 else pencil.STATUS_VALID
+        numerator, denominator = [(phi.real, 1.0), (1.0, phi.real), (phi.real, 2 - phi.real), (phi.real, 2 + phi.real)][index]
+        u = 1.0 if denominator == 0 else 2 / np.pi * np.arctan(numerator / denominator)
+        result.append((u, status))
     return sorted(result)
+
+
+def wrapped(error):
+    # u = 1 and u = -1 are one direction
+    return abs((error + 1) % 2 - 1)
 
 
 def psi_input(psi):

@@ -20,6 +20,17 @@ BOUND_MULTIPLE = 512
 failures = 0
 
 
+def steps(model, reference):
+    # largest error over targets, both lists sorted by u; a target near u = +-1 may come out at the
+    # other end of the range, so every cyclic pairing is tried
+    count = len(model)
+    best = None
+    for offset in range(count):
+        worst = max(cases.wrapped(model[(i + offset) % count] - reference[i]) for i in range(count))
+        best = worst if best is None else min(best, worst)
+    return best / LSB
+
+
 def run(alpha, v, tau):
     result = pencil.pencil(alpha, v, tau, 0, 1, 0)
     return [cases.decode(data) for data, _ in result["reports"]]
@@ -32,15 +43,15 @@ def single_targets():
     print("=======  ==========  ==========  ======  ==========  ==========")
     print("true u   model u     float u     status  model-true  model-float")
     print("=======  ==========  ==========  ======  ==========  ==========")
-    for u in [0.0, 0.5, -0.5, 0.8, -0.8, 0.95, -0.95, 0.99, -0.99]:
+    for u in [0.0, 0.5, -0.5, 0.8, -0.8, 0.95, -0.95, 0.99, -0.99, 0.998, -0.998, 0.9995, -0.9995, 1.0]:
         scaled, _ = cases.transform(cases.record([(u, 1.0)]))
         alpha, v = cases.float_svd(scaled)
         report = run(alpha, v, 0x20)[0]
         reference = cases.reference(alpha, v, 0x20)[0][0]
         model_u = report["u"] * LSB
-        error = abs(model_u - reference) / LSB
+        error = steps([model_u], [reference])
         failures += error > BOUND_SINGLE
-        print("%+7.2f  %+10.6f  %+10.6f  %-6s  %+8.1f    %+8.1f" % (
+        print("%+7.4f  %+10.6f  %+10.6f  %-6s  %+8.1f    %+8.1f" % (
             u, model_u, reference, STATUS[report["status"]][:6], (model_u - u) / LSB, (model_u - reference) / LSB))
     print("=======  ==========  ==========  ======  ==========  ==========")
     print()
@@ -88,7 +99,7 @@ def close_pair():
             reference = cases.reference(alpha, v, tau)
             for report, (u, status) in zip(reports, reference):
                 if status == pencil.STATUS_VALID and report["status"] == pencil.STATUS_VALID:
-                    errors.append(abs(report["u"] * LSB - u) / LSB)
+                    errors.append(steps([report["u"] * LSB], [u]))
         cases_by_tau[tau] = (counts, errors)
     print("Close pair u = 0.10 and 0.12 at 10 dB, 200 records for each threshold")
     print()
@@ -128,7 +139,7 @@ def multiple_targets():
             total += 1
             reference = cases.reference(alpha, v, 4)
             if all(r["status"] == 0 for r in reports) and all(s == 0 for _, s in reference):
-                errors.append(max(abs(r["u"] * LSB - u) / LSB for r, (u, _) in zip(reports, reference)))
+                errors.append(steps([r["u"] * LSB for r in reports], [u for u, _ in reference]))
         errors = np.array(errors)
         bound = BOUND_PAIR if order == 2 else BOUND_MULTIPLE
         over = int(np.sum(errors > bound))
@@ -136,6 +147,51 @@ def multiple_targets():
         print("%5d  %7d  %10d  %6.1f  %6.1f  %6.1f  %6d  %10d" % (
             order, total, len(errors), np.percentile(errors, 50), np.percentile(errors, 99), errors.max(), bound, over))
     print("=====  =======  ==========  ======  ======  ======  ======  ==========")
+    print()
+
+
+def endfire_targets():
+    global failures
+    rng = np.random.default_rng(12)
+    print("Random records of 1 to 4 targets, one at 0.9975 <= |u| <= 1, the others |u| < 0.99 and")
+    print("0.15 apart, for order 2 one of them |u| < 0.02, SNR 20 to 40 dB, threshold 0x04; records")
+    print("in each orientation 0 to 3")
+    print()
+    print("=====  =======  ============  ==========  ======  ======  ======  ==========")
+    print("order  records  orientation   all VALID   p50     max     bound   over bound")
+    print("=====  =======  ============  ==========  ======  ======  ======  ==========")
+    for order in [1, 2, 3, 4]:
+        errors = []
+        total = 0
+        oriented = [0] * pencil.ORIENTATIONS
+        for _ in range(150):
+            while True:
+                us = [rng.choice([-1, 1]) * rng.uniform(0.9975, 1.0)] + list(rng.uniform(-0.99, 0.99, order - 1))
+                if order == 2:
+                    us[1] = rng.uniform(-0.02, 0.02)
+                if all(cases.wrapped(a - b) > 0.15 for i, a in enumerate(us) for b in us[i + 1:]):
+                    break
+            targets = [(u, rng.uniform(0.4, 1) * np.exp(2j * np.pi * rng.random())) for u in us]
+            samples = cases.record(targets, snr_db=rng.uniform(20, 40), rng=rng)
+            scaled, _ = cases.transform(samples)
+            alpha, v = cases.float_svd(scaled)
+            result = pencil.pencil(alpha, v, 4, 0, 1, 0)
+            reports = [cases.decode(data) for data, _ in result["reports"]]
+            if len(reports) != order:
+                continue
+            total += 1
+            oriented[result["solved"]["orientation"]] += 1
+            reference = cases.reference(alpha, v, 4)
+            if all(r["status"] == 0 for r in reports) and all(s == 0 for _, s in reference):
+                errors.append(steps([r["u"] * LSB for r in reports], [u for u, _ in reference]))
+        errors = np.array(errors)
+        bound = BOUND_SINGLE if order == 1 else BOUND_PAIR if order == 2 else BOUND_MULTIPLE
+        over = int(np.sum(errors > bound))
+        failures += over
+        print("%5d  %7d  %-12s  %10d  %6.1f  %6.1f  %6d  %10d" % (
+            order, total, "/".join(str(count) for count in oriented), len(errors), np.percentile(errors, 50),
+            errors.max(), bound, over))
+    print("=====  =======  ============  ==========  ======  ======  ======  ==========")
     print()
 
 
@@ -157,6 +213,7 @@ def main():
     close_pair()
     matrices()
     multiple_targets()
+    endfire_targets()
     cycles()
     print("PASS" if failures == 0 else "FAIL (%d over bound)" % failures)
     return 0 if failures == 0 else 1

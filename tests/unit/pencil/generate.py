@@ -72,6 +72,15 @@ def build_cases():
             targets = [(u, rng.uniform(0.4, 1.0) * np.exp(2j * np.pi * rng.random())) for u in us]
             result.append(("record d=%d" % order, from_record(targets, tau=0x10, snr_db=rng.uniform(10, 40))))
 
+    # endfire alone and with others, so that every orientation of the pencil is taken
+    for u in [0.998, -0.998, 0.9995, -0.9995, 1.0]:
+        result.append(("single %+.4f" % u, from_record([(u, 1.0)], snr_db=40)))
+    for others in [[0.6], [-0.5], [0.0], [0.01], [-0.4, 0.3], [0.0, 0.5, -0.5]]:
+        for sign in [1, -1]:
+            us = [sign * rng.uniform(0.9975, 1.0)] + others
+            targets = [(u, rng.uniform(0.4, 1.0) * np.exp(2j * np.pi * rng.random())) for u in us]
+            result.append(("endfire with %d d=%d" % (sign, len(us)), from_record(targets, tau=0x10, snr_db=35)))
+
     zero = dict(alpha=[0] * 16, v=np.zeros((16, 16), dtype=np.int64), tau=0x20, exponent=0)
     result.append(("order zero", zero))
     for tau in [0x00, 0x01, 0x80, 0xFF]:
