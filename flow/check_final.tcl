@@ -38,9 +38,11 @@ check [expr {$total > 0 && $slvt <= 0.25 * $total}] \
 
 # outline
 set die [$block getDieArea]
-set aspect [expr {double([$die dx]) / [$die dy]}]
-check [expr {abs($aspect - 1.5) <= 0.02}] [format "outline %.2f by %.2f um, aspect %.3f (1.5, long side east-west)" \
-  [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]] $aspect]
+set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
+check [expr {abs($die_width - 1.5 * $die_height) <= 0.054}] \
+  [format "outline %.3f by %.3f um, aspect %.4f (1.5 to one site, long side east-west)" \
+  $die_width $die_height [expr {$die_width / $die_height}]]
 
 puts "check_final: $misses misses"
 if {$misses > 0} {

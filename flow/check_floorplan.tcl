@@ -34,8 +34,11 @@ read_db $build/gpl.odb
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
-set aspect [expr {double([$core dx]) / [$core dy]}]
-check [expr {abs($aspect - 1.5) <= 0.05}] [format "core aspect %.3f (1.5 +- 0.05), %.2f x %.2f um" $aspect [um [$core dx]] [um [$core dy]]]
+# the die is the outline, 1.5:1 to one site
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+check [expr {abs($die_width - 1.5 * $die_height) <= 0.054}] \
+  [format "outline %.3f by %.3f um, aspect %.4f (1.5 to one site)" $die_width $die_height [expr {$die_width / $die_height}]]
 
 # banks: two columns of four, at least 0.5 um apart, pins facing the channel
 set banks {}
