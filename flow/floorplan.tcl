@@ -28,7 +28,7 @@ set core_area [expr {($cell_area + $bank_area) / $utilization}]
 
 # The die is the 1.5:1 outline, so the core is the die less the pin margin on every side and is
 # slightly wider than 1.5:1. Its height solves (1.5 (h + 2 m) - 2 m) h = core area and is rounded
-# to row pairs, and it comes down a pair where the die would pass 37,600 um2.
+# to row pairs, and it comes down by row pairs while the die would pass 37,600 um2.
 set aspect 1.5
 set margin 2.16
 set row_pair 0.54
@@ -38,7 +38,7 @@ set exact_height [expr {(sqrt($margin * $margin + 4 * $aspect * $core_area) - $m
 set core_height [expr {round($exact_height / $row_pair) * $row_pair}]
 set die_height [expr {$core_height + 2 * $margin}]
 set die_width [expr {round($die_height * $aspect / $site_width) * $site_width}]
-if {$die_width * $die_height > $die_limit} {
+while {$die_width * $die_height > $die_limit} {
   set core_height [expr {$core_height - $row_pair}]
   set die_height [expr {$core_height + 2 * $margin}]
   set die_width [expr {round($die_height * $aspect / $site_width) * $site_width}]

@@ -202,9 +202,7 @@ module pencil_unit
   logic signed [18:0] sum_split;
   logic signed [18:0] sum_alternate;
   logic signed [18:0] sum_pairs;
-  logic signed [19:0] projection;
-  logic [39:0]        square;
-  logic [40:0]        weight [4];
+  logic [21:0]        weight [4];
   logic [1:0]         orientation;
   logic [3:0]         orient_row;
   logic [1:0]         orient_column;
@@ -1160,9 +1158,24 @@ module pencil_unit
 
   // parameter requests
   logic [23:0] div_numerator;
-  logic [6:0]  pivot_address;
 
-  assign pivot_address = orientation == 2'd1 ? {2'b00, back_row, 3'(back_row) + order} : 7'(9 * back_row);
+  // R's diagonal sits at column i + d in the exchanged orientation
+  logic signed [15:0] exchanged_diagonal [4];
+  logic signed [15:0] pivot;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      exchanged_diagonal[i] = rf[8*i+i+1];
+      case (order)
+        3'd2: exchanged_diagonal[i] = rf[8*i+((i+2)%8)];
+        3'd3: exchanged_diagonal[i] = rf[8*i+((i+3)%8)];
+        3'd4: exchanged_diagonal[i] = rf[8*i+((i+4)%8)];
+        default: begin
+        end
+      endcase
+    end
+    pivot = orientation == 2'd1 ? exchanged_diagonal[back_row] : rf[9*back_row];
+  end
   logic [47:0] dot_magnitude;
 
   assign dot_magnitude = dot_value < 0 ? 48'(-dot_value) : 48'(dot_value);
@@ -1180,7 +1193,7 @@ module pencil_unit
       req_op <= OP_DIV;
       req_id <= PENCIL_ID;
       req_a <= 52'(div_numerator);
-      req_b <= 40'(16'(rf[pivot_address]));
+      req_b <= 40'(pivot);
     end else if (dot_valid && dot_kind == KIND_SQRT) begin
       req_valid <= 1'b1;
       req_op <= OP_SQRT;
@@ -1430,9 +1443,6 @@ module pencil_unit
   logic signed [17:0] word_alternate;
   logic signed [17:0] word_pairs;
   logic               word_first;
-  logic [2:0]         square_index;
-  logic [2:0]         square_index_q;
-  logic [2:0]         weight_index;
 
   assign word_ones = 18'(element[1]) + 18'(element[2]) + 18'(element[3]) + 18'(element[4]);
   assign word_split = 18'(element[1]) - 18'(element[2]) - 18'(element[3]) + 18'(element[4]);
@@ -1452,34 +1462,31 @@ module pencil_unit
     end
   end
 
-  // after a column's last word: one projection a cycle, squared, then added to its weight
-  assign square_index = op_live && read_part == 2'd3 && op_slot >= 4'd1 && op_slot <= 4'd4 ? 3'(op_slot - 4'd1) : 3'd4;
+  // after a column's last word, the magnitude of each projection is added to its weight
+  logic signed [19:0] projection [4];
+  logic [19:0]        magnitude [4];
+  logic               column_done;
 
-  always_ff @(posedge gclk) begin
-    case (square_index[1:0])
-      2'd0: projection <= 20'(sum_alternate);
-      2'd1: projection <= 20'(sum_ones);
-      2'd2: projection <= 20'(sum_pairs) + 20'(sum_split);
-      default: projection <= 20'(sum_pairs) - 20'(sum_split);
-    endcase
-    square <= 40'(projection * projection);
-    if (state != READ) begin
-      square_index_q <= 3'd4;
-      weight_index <= 3'd4;
-    end else begin
-      square_index_q <= square_index;
-      weight_index <= square_index_q;
+  assign column_done = op_live && read_part == 2'd3 && op_slot == 4'd1;
+
+  always_comb begin
+    projection[0] = 20'(sum_alternate);
+    projection[1] = 20'(sum_ones);
+    projection[2] = 20'(sum_pairs) + 20'(sum_split);
+    projection[3] = 20'(sum_pairs) - 20'(sum_split);
+    for (int i = 0; i < 4; i++) begin
+      magnitude[i] = projection[i] < 0 ? 20'(-projection[i]) : 20'(projection[i]);
     end
   end
 
   // the weights on K1 + K2 and K1 - K2 count twice (their vectors are twice as long, and their
-  // eigenvalues near +-2 keep a coarser mantissa); ties keep the lower orientation
-  logic [41:0] scaled [4];
+  // eigenvalues near +-2 keep a coarser mantissa), and ties keep the lower orientation
+  logic [22:0] scaled [4];
   logic [1:0]  lightest;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      scaled[i] = i < 2 ? 42'(weight[i]) : {weight[i], 1'b0};
+      scaled[i] = i < 2 ? 23'(weight[i]) : {weight[i], 1'b0};
     end
     lightest = 2'd0;
     for (int i = 1; i < 4; i++) begin
@@ -1494,8 +1501,10 @@ module pencil_unit
       for (int i = 0; i < 4; i++) begin
         weight[i] <= '0;
       end
-    end else if (!weight_index[2]) begin
-      weight[weight_index[1:0]] <= weight[weight_index[1:0]] + 41'(square);
+    end else if (column_done) begin
+      for (int i = 0; i < 4; i++) begin
+        weight[i] <= weight[i] + 22'(magnitude[i]);
+      end
     end
     if (state == IDLE) begin
       orientation <= '0;

@@ -25,6 +25,7 @@ module swale_doa_tb;
   localparam int PACKET_CAPACITY = 1024;
   localparam int REPORT_CAPACITY = 1024;
   localparam int SEGMENT_CAPACITY = 32;
+  localparam int DIRECTION_CAPACITY = 64;
 
   // segment numbers, in the order that tests/cases/generate.py writes them
   localparam int SEG_WORKLOAD = 0;
@@ -42,7 +43,8 @@ module swale_doa_tb;
   localparam int SEG_FIRST = 12;
   localparam int SEG_FIRST_NEXT = 13;
   localparam int SEG_ANGLES = 14;
-  localparam int SEGMENTS = 15;
+  localparam int SEG_ENDFIRE = 15;
+  localparam int SEGMENTS = 16;
 
   // packets of the trap segment, whose later beats parse as record headers or a configuration
   // if the rest of a cut packet is forwarded
@@ -54,6 +56,8 @@ module swale_doa_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_LOW = 2;
   localparam int READY_BURSTS = 3;
+
+  localparam logic [2:0] STATUS_VALID = 3'd0;
 
   logic clk_core = 1'b0;
   logic clk_fe = 1'b0;
@@ -95,6 +99,10 @@ module swale_doa_tb;
   logic [96:0] report_memory [REPORT_CAPACITY];
   logic [111:0] segment_memory [SEGMENT_CAPACITY];
 
+  // one line per record of the endfire segment, {u3, u2, u1, u0, bound, count, tag}, with the true
+  // directions in Q1.15 and the bound in Q1.15 steps
+  logic [103:0] direction_memory [DIRECTION_CAPACITY];
+
   function automatic int packet_first(int segment);
     return int'(segment_memory[segment][31:16]);
   endfunction
@@ -113,6 +121,10 @@ module swale_doa_tb;
 
   function automatic int report_count(int segment);
     return int'(segment_memory[segment][95:80]);
+  endfunction
+
+  function automatic int detection_count(int segment);
+    return int'(segment_memory[segment][111:96]);
   endfunction
 
   function automatic int beat_first(int packet);
@@ -300,6 +312,60 @@ module swale_doa_tb;
     end
   end
 
+  // true directions
+  // The distance is taken in 16 bits, which wraps it modulo 2 in u. Endfire is held as 0x8000 and
+  // stands for both u = 1 and u = -1.
+  bit direction_check = 1'b0;
+  int direction_record = 0;
+  int directions_checked = 0;
+
+  function automatic int wrapped_distance(logic [15:0] reported, logic [15:0] truth);
+    logic signed [15:0] difference;
+    difference = reported - truth;
+    return difference < 0 ? -int'(difference) : int'(difference);
+  endfunction
+
+  task automatic check_direction(logic last, logic [63:0] data);
+    logic [103:0] entry;
+    int count;
+    int bound;
+    int nearest = 0;
+    int distance = 1 << 16;
+
+    if (direction_record >= detection_count(SEG_ENDFIRE)) begin
+      fail($sformatf("no true directions for report %s", describe(last, data)));
+      return;
+    end
+    entry = direction_memory[direction_record];
+    count = int'(entry[23:16]);
+    bound = int'(entry[39:24]);
+    if (last) begin
+      direction_record++;
+    end
+    if (entry[15:0] != data[15:0]) begin
+      fail($sformatf("tag %04h: true directions are for tag %04h", data[15:0], entry[15:0]));
+      return;
+    end
+    if (data[26:24] != STATUS_VALID) begin
+      return;
+    end
+
+    for (int target = 0; target < count; target++) begin
+      logic [15:0] truth = entry[40 + 16 * target +: 16];
+      if (wrapped_distance(data[42:27], truth) < distance) begin
+        distance = wrapped_distance(data[42:27], truth);
+        nearest = int'($signed(truth));
+      end
+    end
+    directions_checked++;
+    if (distance > bound) begin
+      string truth_text = nearest == -32768 ? "+-1" : $sformatf("%.5f", real'(nearest) / 32768.0);
+      fail($sformatf("tag %04h: reported u %0d (%.5f) is %0d steps from the nearest true u %0d (%s), bound %0d",
+                     data[15:0], $signed(data[42:27]), real'($signed(data[42:27])) / 32768.0, distance,
+                     nearest, truth_text, bound));
+    end
+  endtask
+
   // expected reports
   typedef struct packed {
     logic optional;
@@ -380,6 +446,9 @@ module swale_doa_tb;
 
     item = expected.pop_front();
     mid_group = !item.last;
+    if (direction_check) begin
+      check_direction(last, data);
+    end
     if (item.data != data || item.last != last) begin
       string fields = "";
       if (item.data[15:0] != data[15:0]) fields = {fields, " tag"};
@@ -686,6 +755,18 @@ module swale_doa_tb;
     wait_reports();
   endtask
 
+  task automatic run_endfire();
+    direction_check = 1'b1;
+    run_checked(SEG_ENDFIRE);
+    direction_check = 1'b0;
+    $display("run endfire: %0d VALID reports of %0d detections checked against the true directions",
+             directions_checked, direction_record);
+    if (direction_record != detection_count(SEG_ENDFIRE) || directions_checked == 0) begin
+      fail($sformatf("%0d of %0d detections and %0d reports reached the direction check", direction_record,
+                     detection_count(SEG_ENDFIRE), directions_checked));
+    end
+  endtask
+
   task automatic run_backpressure();
     int longest_stall = 0;
     int stall = 0;
@@ -971,6 +1052,7 @@ module swale_doa_tb;
     $readmemh("tests/cases/packets.hex", packet_memory);
     $readmemh("tests/cases/reports.hex", report_memory);
     $readmemh("tests/cases/segments.hex", segment_memory);
+    $readmemh("tests/cases/directions.hex", direction_memory);
     for (int segment = 0; segment < SEGMENTS; segment++) begin
       if (int'(segment_memory[segment][15:0]) != segment || packet_count(segment) == 0) begin
         fail($sformatf("vector segment %0d missing or out of order; run python3 tests/cases/generate.py", segment));
@@ -1008,6 +1090,7 @@ module swale_doa_tb;
       end
       "repeat_reset": run_repeat_reset();
       "first_access": run_first_access();
+      "endfire": run_endfire();
       default: fail($sformatf("unknown test %s", test));
     endcase
 

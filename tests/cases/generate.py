@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
 import re
 import sys
@@ -17,6 +18,7 @@ MASK128 = (1 << 128) - 1
 
 TYPE_RECORD = 0x01
 TYPE_CONFIG = 0x02
+STATUS_VALID = 0
 STATUS_MERGED = 1
 STATUS_UNRESOLVED = 2
 SMALLEST_POINT = 14
@@ -26,6 +28,10 @@ BEAT_CAPACITY = 4096
 PACKET_CAPACITY = 1024
 REPORT_CAPACITY = 1024
 SEGMENT_CAPACITY = 32
+DIRECTION_CAPACITY = 64
+
+# largest distance, in Q1.15 steps, from a VALID report to the nearest true direction, by target count
+DIRECTION_BOUNDS = {1: 16, 2: 64, 3: 512, 4: 512}
 
 rng = np.random.default_rng(20240611)
 next_tag = 0x0100
@@ -104,6 +110,21 @@ def targets(directions, amplitudes, noise_rms=0.0):
     return quantize(values)
 
 
+def tones(directions, amplitudes, phases, noise_rms=0.0):
+    # floor(x + 0.5) of the sums of cosines and sines, so that records given by formula are rebuilt exactly
+    noise = [0j] * 40
+    if noise_rms > 0.0:
+        noise = noise_rms / np.sqrt(2.0) * (rng.standard_normal(40) + 1j * rng.standard_normal(40))
+    samples = []
+    for n in range(40):
+        real = sum(a * math.cos(math.pi * u * n + p) for u, a, p in zip(directions, amplitudes, phases))
+        imag = sum(a * math.sin(math.pi * u * n + p) for u, a, p in zip(directions, amplitudes, phases))
+        real = min(32767, max(-32768, math.floor(real + noise[n].real + 0.5)))
+        imag = min(32767, max(-32768, math.floor(imag + noise[n].imag + 0.5)))
+        samples.append(complex(real, imag))
+    return samples
+
+
 def noise_samples(rms):
     return targets([], [], rms)
 
@@ -127,15 +148,50 @@ def run_model(packets, lanes):
     return swale.run(beats, lanes)
 
 
+def q15(u):
+    return round(u * 32768) & 0xFFFF
+
+
+def wrapped_distance(a, b):
+    # u = 1 and u = -1 are one direction, so distances are taken modulo 2^16 steps
+    difference = (a - b) & 0xFFFF
+    return min(difference, 0x10000 - difference)
+
+
+def direction_errors(reports, directions):
+    # (u, distance to the nearest true direction) of every VALID report
+    truths = [q15(u) for u in directions]
+    errors = []
+    for u, status in reports:
+        if status == STATUS_VALID:
+            errors.append((signed(u, 16), min(wrapped_distance(u, truth) for truth in truths)))
+    return errors
+
+
+def k1_pencil(samples, tau, cap, lanes):
+    # the pencil solved with K1 E_s as its left matrix whatever the subspace
+    matrix, exponent = loader.transform(samples)
+    rotation = jacobi.rotate(matrix, cap, lanes)
+    alpha = [int(value) for value in rotation["alpha"]]
+    order = pencil.model_order(alpha, tau) if max(alpha) > 0 else 0
+    if order == 0:
+        return []
+    v_rows = rotation["columns"][52:68, :]
+    columns = [[int(v_rows[row][column]) for row in range(16)] for _, column in pencil.rank(alpha)[:order]]
+    psi = pencil.back_substitute(pencil.least_squares(pencil.form_pencil(columns), order), order)
+    return [(u & 0xFFFF, status) for u, status, _, _ in pencil.solve_from_psi(psi, 0)["targets"]]
+
+
 # segments
 
 class Segment:
-    def __init__(self, name, packets, prefix=0, timed=False, model=True):
+    def __init__(self, name, packets, prefix=0, timed=False, model=True, directions=None):
         self.name = name
         self.packets = packets
         self.prefix = prefix
         self.timed = timed
         self.model = model
+        self.directions = directions or []
         self.reports = []
         self.detections = []
 
@@ -319,8 +375,8 @@ def build(lanes):
 
     # a 2 by 2 block that starts at row 1, below a split 1 by 1 block
     inner_block = []
-    for attempt in range(60):
-        directions = [[-0.997, 0.5, -0.2], [0.998, -0.55, 0.2], [0.99, -0.6, 0.1, 0.5]][attempt % 3]
+    for attempt in range(200):
+        directions = [[0.998, -0.55, 0.2], [0.99, -0.6, 0.1, 0.5], [-0.5, 0.25, 0.75]][attempt % 3]
         samples = targets(directions, [12000.0] * len(directions), 20.0)
         result = solved(samples, 1)
         flags = pencil.negligible(result["matrix"]) if result else []
@@ -339,6 +395,33 @@ def build(lanes):
     angles += [config(0x20, 2)]
     angles += [record(samples) for samples in near.values()]
     segments.append(Segment("angles", angles))
+
+    # targets at and near endfire, each record with its true directions
+    endfire_records = []
+    exact = [([0.999, 0.6], [8000.0, 8000.0], [0.4, 1.1]),
+             ([-0.9995, -0.5], [8000.0, 8000.0], [0.4, 1.1]),
+             ([-0.999], [20000.0], [0.4]),
+             ([1.0], [20000.0], [0.4])]
+    for index, (directions, amplitudes, phases) in enumerate(exact):
+        endfire_records.append((0x1234 + index, directions, tones(directions, amplitudes, phases)))
+
+    for u, phase, noise_rms in [(1.0, 0.0, 1.0), (1.0, 1.6, 4.0), (1.0, 3.1, 7.0), (1.0, 4.7, 10.0),
+                                (-1.0, 0.8, 2.0), (-1.0, 2.4, 5.0), (-1.0, 3.9, 8.0), (-1.0, 5.5, 10.0)]:
+        endfire_records.append((new_tag(), [u], tones([u], [20000.0], [phase], noise_rms)))
+    for u in (0.998, -0.998, 0.9995, -0.9995):
+        endfire_records.append((new_tag(), [u], tones([u], [16000.0], [rng.uniform(0.0, 2.0 * np.pi)], 3.0)))
+
+    # the four-target sets keep clear of 0 and +-1/2, where the other orientations lose rank
+    spread = [[0.9985, 0.0], [-0.998, 0.0], [0.9995, -0.5], [-0.999, 0.6], [1.0, 0.6], [-0.9975, -0.5],
+              [0.998, 0.0, -0.5], [-0.9995, 0.0, 0.5], [0.999, -0.6, -0.1, 0.4], [-0.999, -0.4, 0.1, 0.6]]
+    for directions in spread:
+        amplitudes = [8000.0] * 2 if len(directions) == 2 else [7000.0] * len(directions)
+        phases = rng.uniform(0.0, 2.0 * np.pi, len(directions))
+        endfire_records.append((new_tag(), directions, tones(directions, amplitudes, phases, 3.0)))
+
+    endfire = [config(0x20, 2)] + [record(samples, tag) for tag, _, samples in endfire_records]
+    truths = [(tag, directions) for tag, directions, _ in endfire_records]
+    segments.append(Segment("endfire", endfire, directions=truths))
 
     for segment in segments:
         if not segment.model:
@@ -366,6 +449,30 @@ def build(lanes):
     elif any(signed(field(b, 59, 5), 5) - signed(field(a, 59, 5), 5) != 3 for a, b in zip(first, second)):
         problems.append("factor-8 pair: exponents do not differ by 3")
 
+    # every endfire detection must resolve its targets within the bound, and the four exact records
+    # must miss it when K1 E_s is always the left matrix, so that the segment tells the two apart
+    endfire_segment = segments[-1]
+    largest = {}
+    for (tag, directions), detection in zip(endfire_segment.directions, endfire_segment.detections):
+        count = len(directions)
+        reports = [(field(data, 27, 16), field(data, 24, 3)) for data, _ in detection["reports"]]
+        errors = direction_errors(reports, directions)
+        if detection["tag"] != tag or len(errors) != count:
+            problems.append(f"endfire {tag:04x}: {len(errors)} VALID reports of {len(reports)} for {count} targets")
+            continue
+        worst = max(distance for _, distance in errors)
+        largest[count] = max(largest.get(count, 0), worst)
+        if worst > DIRECTION_BOUNDS[count]:
+            problems.append(f"endfire {tag:04x}: u {errors} against {directions}, bound {DIRECTION_BOUNDS[count]}")
+    worst_text = ", ".join(f"{count}: {largest.get(count)} of {DIRECTION_BOUNDS[count]}" for count in sorted(largest))
+    notes.append(f"endfire: largest distance to the true direction by target count {worst_text}")
+
+    for tag, directions, samples in endfire_records[:len(exact)]:
+        errors = direction_errors(k1_pencil(samples, 0x20, 2, lanes), directions)
+        notes.append(f"endfire {tag:04x} with K1 E_s on the left: u and distance {errors}")
+        if all(distance <= DIRECTION_BOUNDS[len(directions)] for _, distance in errors):
+            problems.append(f"endfire {tag:04x}: within the bound with K1 E_s on the left")
+
     orders = {field(data, 18, 3) for data, _ in cases_segment.reports}
     if orders != {0, 1, 2, 3, 4}:
         problems.append(f"cases: model orders {sorted(orders)}, not 0 to 4")
@@ -391,6 +498,7 @@ def write(directory, segments):
     packet_lines = []
     report_lines = []
     segment_lines = []
+    direction_lines = []
 
     for number, segment in enumerate(segments):
         first_packet = len(packet_lines)
@@ -414,8 +522,17 @@ def write(directory, segments):
         value |= len(segment.detections) << 96
         segment_lines.append(hex_line(value, 112) + f" // {segment.name}")
 
+        # one line per record: {u3, u2, u1, u0, bound, count, tag}, 16 + 8 + 16 + 4 x 16 bits, with the
+        # true directions in Q1.15 modulo 2^16 (u = 1 is 0x8000) and unused ones 0
+        for tag, directions in segment.directions:
+            value = tag | (len(directions) << 16) | (DIRECTION_BOUNDS[len(directions)] << 24)
+            for index, u in enumerate(directions):
+                value |= q15(u) << (40 + 16 * index)
+            direction_lines.append(hex_line(value, 104) + " // " + " ".join(f"{u:+.4f}" for u in directions))
+
     sizes = [(beat_lines, BEAT_CAPACITY, "beats"), (packet_lines, PACKET_CAPACITY, "packets"),
-             (report_lines, REPORT_CAPACITY, "reports"), (segment_lines, SEGMENT_CAPACITY, "segments")]
+             (report_lines, REPORT_CAPACITY, "reports"), (segment_lines, SEGMENT_CAPACITY, "segments"),
+             (direction_lines, DIRECTION_CAPACITY, "directions")]
     for lines, capacity, name in sizes:
         if len(lines) > capacity:
             raise SystemExit(f"{name}: {len(lines)} entries, the testbench holds {capacity}")
