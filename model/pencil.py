@@ -117,16 +117,16 @@ ORIENTATIONS = 4
 
 
 def orientation(columns):
-    # the orientation whose null vector has the least weight in the signal subspace (the sum of
-    # the magnitudes of the columns' projections), so that no target lies near the direction at
-    # which its left matrix loses rank. The last two null vectors are twice as long, and their
+    # the orientation whose null vector has the least weight in the signal subspace (the largest
+    # magnitude of a column's projection), so that no target lies near the direction at which its
+    # left matrix loses rank. The last two null vectors are twice as long, and their
     # orientations leave eigenvalues near +-2 with a coarser mantissa, so their weight counts twice.
     weights = []
     for index, vector in enumerate(NULL_VECTORS):
         weight = 0
         for e in columns:
             projection = sum(n * value for n, value in zip(vector, e))
-            weight += abs(projection)
+            weight = max(weight, abs(projection))
         weights.append(weight if index < 2 else weight << 1)
     return min(range(ORIENTATIONS), key=lambda index: weights[index])
 

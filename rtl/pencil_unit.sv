@@ -202,7 +202,7 @@ module pencil_unit
   logic signed [18:0] sum_split;
   logic signed [18:0] sum_alternate;
   logic signed [18:0] sum_pairs;
-  logic [21:0]        weight [4];
+  logic [19:0]        weight [4];
   logic [1:0]         orientation;
   logic [3:0]         orient_row;
   logic [1:0]         orient_column;
@@ -1462,7 +1462,7 @@ module pencil_unit
     end
   end
 
-  // after a column's last word, the magnitude of each projection is added to its weight
+  // after a column's last word, each weight keeps the larger of itself and its projection's magnitude
   logic signed [19:0] projection [4];
   logic [19:0]        magnitude [4];
   logic               column_done;
@@ -1481,12 +1481,12 @@ module pencil_unit
 
   // the weights on K1 + K2 and K1 - K2 count twice (their vectors are twice as long, and their
   // eigenvalues near +-2 keep a coarser mantissa), and ties keep the lower orientation
-  logic [22:0] scaled [4];
+  logic [20:0] scaled [4];
   logic [1:0]  lightest;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      scaled[i] = i < 2 ? 23'(weight[i]) : {weight[i], 1'b0};
+      scaled[i] = i < 2 ? 21'(weight[i]) : {weight[i], 1'b0};
     end
     lightest = 2'd0;
     for (int i = 1; i < 4; i++) begin
@@ -1503,7 +1503,9 @@ module pencil_unit
       end
     end else if (column_done) begin
       for (int i = 0; i < 4; i++) begin
-        weight[i] <= weight[i] + 22'(magnitude[i]);
+        if (magnitude[i] > weight[i]) begin
+          weight[i] <= magnitude[i];
+        end
       end
     end
     if (state == IDLE) begin

@@ -126,7 +126,7 @@ def reference(alpha, v, tau):
 def orientation(e):
     # the specification's choice of pencil: the least weight of E on the null vectors of K1, K2,
     # K1 + K2 and K1 - K2, the last two counted twice
-    weights = [np.sum(np.abs(vector @ e)) * (1 if index < 2 else 2) for index, vector in enumerate(NULL_VECTORS)]
+    weights = [np.max(np.abs(vector @ e)) * (1 if index < 2 else 2) for index, vector in enumerate(NULL_VECTORS)]
     return int(np.argmin(weights))
 
 
