@@ -37,10 +37,13 @@ counts but never the reports.
 
 A beat is transferred at a rising edge of clk_fe at which ``in_valid`` and
 ``in_ready`` are both high, and a report at a rising edge of clk_core at which
-``out_valid`` and ``out_ready`` are both high. ``out_data`` and ``out_last`` are 0
+``out_valid`` and ``out_ready`` are both high. ``in_valid`` may fall before a
+transfer, and the beat is then not taken. ``out_data`` and ``out_last`` are 0
 whenever ``out_valid`` is 0. Once ``out_valid`` is high it stays high, with
 ``out_data`` and ``out_last`` unchanged, until the report is accepted, unless
-``rst_core_n`` is asserted.
+``rst_core_n`` is asserted. Both clocks must run continuously while the block
+is in use, and clk_fe must give at least one edge after the last beat of a
+packet, because an accepted beat reaches the FIFO only at a later clk_fe edge.
 
 ``in_ready`` is low while either domain is in reset or the FIFO is being
 flushed, and while a beat waits in the skid buffer because the FIFO is full.
@@ -214,7 +217,8 @@ Resets at the ports
 
 Edges are counted from the port's falling edge, and the internal reset of a
 domain is the one described in the specification. Each reset must be held low
-for at least 16 clk_fe cycles.
+for at least 16 clk_fe cycles, or for the length given under Minimum length in
+the specification when either clock runs slower than rated.
 
 .. list-table::
    :header-rows: 1
@@ -227,9 +231,13 @@ for at least 16 clk_fe cycles.
        first two edges, beats still in the FIFO and a record that the loader
        has only partly received are dropped without a report.
    * - ``rst_fe_n`` and the core
-     - A record that the loader holds complete is finished. Detections in the
-       slots are reported normally, ``out_*`` are unaffected and the
-       configuration is kept.
+     - ``rst_fe_n`` keeps a record only when the loader holds it complete,
+       and that record is finished. The loader takes a record's beats once
+       the record before it is written into a slot, one payload beat every
+       four clk_core cycles, so at the rated clocks a free loader holds a
+       record complete at most 32 clk_core cycles after its last beat.
+       Detections in the slots are reported normally, ``out_*`` are
+       unaffected and the configuration is kept.
    * - ``rst_core_n`` and reports
      - ``out_valid`` is low from the second clk_core edge, and a report
        accepted at the first two edges is a normal transfer. Every detection
@@ -266,3 +274,6 @@ clock. Assertion takes effect as in the functional mode, but the internal
 reset falls after the second edge following the release instead of the
 fourth, so ``in_ready`` rises after the third clk_fe edge following the
 release of ``rst_fe_n``.
+
+``test_mode`` changes nothing else, so with ``scan_en`` low the block works as
+in ``func``.

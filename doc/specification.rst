@@ -358,18 +358,45 @@ neighbouring rows. Row r of ``K1 E_s`` is ``rnd(e[r] + e[r+1], 1)`` for r = 0 to
 and 8 to 14, and its middle row 7 is ``e[7]`` times 1/sqrt(2) (23,170 in Q1.15).
 Row i+8 of ``K2 E_s`` is ``rnd(e[i] - e[i+1], 1)`` for i = 0 to 6, row i-8 is
 ``rnd(e[i+1] - e[i], 1)`` for i = 8 to 14, and row 7 is ``-e[15]`` times
-1/sqrt(2). Both are 15 by d and stand side by side in one 15 by 2d matrix.
+1/sqrt(2). Both are 15 by d and stand side by side in one 15 by 2d matrix,
+``B1 = K1 E_s`` on the left and ``B2 = K2 E_s`` on the right.
 
-The least-squares solution of ``K1 E_s Psi = K2 E_s`` is found by a QR
-decomposition of that matrix. Column k is cleared by a tree of Givens rotations
+The left matrix of ``B1 Psi = B2`` loses rank when a target lies at u = +-1,
+where Psi has an unbounded eigenvalue. The pencil is therefore solved in one of
+four orientations, whose left matrices lose rank at u = +-1, 0, -1/2 and 1/2.
+Each has a null vector n over the 16 rows of E_s (the steering vector of that
+direction in the real domain), and its weight is the largest ``|n . e|`` over
+the d columns, doubled for orientations 2 and 3. The orientation of least
+weight is taken, the lower one among equals, so that no target lies near the
+direction at which its left matrix loses rank. Orientations 2 and 3 count twice
+because their null vectors are twice as long and their eigenvalues near +-2
+keep a coarser mantissa.
+
+===========  ==================  =====  ===================  ===============================================
+Orientation  Left                Right  lambda from phi      n, rows 0 to 7 and 8 to 15
+===========  ==================  =====  ===================  ===============================================
+0            B1                  B2     phi                  0 0 0 0 0 0 0 0, -1 1 -1 1 -1 1 -1 1
+1            B2                  B1     1 / phi              1 1 1 1 1 1 1 1, 0 0 0 0 0 0 0 0
+2            rnd(B1 + B2, 1)     B2     phi / (2 - phi)      1 -1 -1 1 1 -1 -1 1, -1 -1 1 1 -1 -1 1 1
+3            rnd(B1 - B2, 1)     B2     phi / (2 + phi)      -1 1 1 -1 -1 1 1 -1, -1 -1 1 1 -1 -1 1 1
+===========  ==================  =====  ===================  ===============================================
+
+Here phi is an eigenvalue of the oriented pencil's Psi and lambda is
+``tan(pi u / 2)``. The weights are summed while the V words are read, and a
+pass of 15 d cycles then writes the left matrix of orientation 2 or 3 over B1
+(sums saturated to 16 bits). Orientation 1 exchanges the two halves of the
+matrix for the least squares and the back-substitution.
+
+The least-squares solution of ``Left Psi = Right`` is found by a QR
+decomposition of the 15 by 2d matrix. Column k is cleared by a tree of Givens rotations
 in four levels, where level l pairs rows p and p + 2^l for
 p = k + 2^(l+1) i, so that row k is the pivot. Each rotation is a GIVENS
 operation on the parameter unit, with its operands shifted up by 8 guard bits
 and the radius rounded back to 16 bits. Back-substitution of ``R Psi = C``
 takes one DIV per element and gives Psi in Q8.16 with a 24-bit magnitude.
 
-The eigenvalues of Psi are ``tan(pi u / 2)``, which reaches 3.08 at u = 0.8 and
-12.7 at u = 0.95. Psi is therefore normalized with one exponent for the whole
+The eigenvalues of Psi still reach 3.08 at u = 0.8 and 12.7 at u = 0.95 in
+orientation 0. Psi is therefore normalized with one exponent for the whole
 matrix, so that its largest element has 13 bits, and every element is held as a
 16-bit mantissa. The three spare bits cover the QR shift and the growth under
 rotation.
@@ -420,15 +447,20 @@ unsplit after the last iteration is never reported as valid.
 Direction cosine
 ~~~~~~~~~~~~~~~~
 
-The direction cosine is ``u = (2 / pi) atan(lambda)``, with octant reduction so
-that the arctangent only sees arguments in [0, 1]. A DIV gives
-``t = min(|lambda|, 1) / max(|lambda|, 1)`` in Q0.16. A polynomial of degree 7 in
+The direction cosine is ``u = (2 / pi) atan(lambda)`` with ``lambda = y / x``
+from the eigenvalue phi of the orientation's table, in the fixed point of Psi
+(y = phi and x = 1 in orientation 0, y = 1 and x = phi in orientation 1, and
+y = phi with x = 2 - phi or 2 + phi in orientations 2 and 3). Octant reduction
+keeps the arctangent to arguments in [0, 1]. The larger of ``|y|`` and ``|x|``
+and the smaller are scaled together so that the larger has 24 bits, and a DIV
+gives ``t = min(|y|, |x|) / max(|y|, |x|)`` in Q0.16. A polynomial of degree 7 in
 t, evaluated in Horner form with coefficients in Q2.22, gives
 ``(2 / pi) atan(t)`` (A ROM-Less Direct Digital Frequency Synthesizer Based on
 Bezier Curve Approximation, section III). Its innermost coefficient is
 2^-5 + 2^-10 + 2^-15, so that product is three shifted terms. For
-``|lambda| > 1`` the result is subtracted from 1, the sign of lambda is applied,
-and u is rounded to Q1.15 and saturated. The targets of a detection are
+``|y| > |x|`` the result is subtracted from 1, the sign of y / x is applied,
+and u is rounded to Q1.15 and saturated. A target exactly at endfire
+(x = 0) is reported at u = 1 or -1, which are the same direction. The targets of a detection are
 reported in ascending order of u, stable for equal values.
 
 Singular value
@@ -451,26 +483,49 @@ Order          Cycles
 =============  ========
 malformed      4
 0              55
-1              507
-2              884
-3              2,429
-4              3,917
+1              528
+2              920
+3              2,480
+4              3,983
 =============  ========
 
-The count for d = 4 leaves 83 cycles of the 4,000-cycle budget. The pencil
+The count for d = 4 leaves 17 cycles of the 4,000-cycle budget. The
+orientation pass takes 15 d + 6 of them. The pencil
 unit bench checks the count of every case run without back-pressure against
 the model.
 
 Accuracy
 ~~~~~~~~
 
-The model's u is compared with a floating-point solution of the same pencil
-from the same quantized V (least squares and eigenvalues in float64). When
-both give VALID for every target, u must agree within 4 steps of Q1.15 for a
-single target, 64 steps for two targets and 512 steps for three or four. The
-wider bounds come from the 16-bit mantissas of Psi, whose one exponent is set
-by the largest eigenvalue, and from the rounding of the QR iterations when
-eigenvalues lie close together. The RTL must match the model bit for bit.
+The model's u is compared with a floating-point solution from the same
+quantized V. That solution takes the orientation that the weights give for the
+same V, applies exact K1 and K2, and finds the least squares and the
+eigenvalues of Psi in float64. For two targets its discriminant is
+``(a - e)^2 + 4 b c`` of the float Psi, divided by the square of the largest
+element of Psi. Errors are taken modulo 2 in u, because u = 1 and u = -1 are
+the same direction. When both give VALID for every target, u must agree within
+the steps of Q1.15 below.
+
+=======  =====  =============================
+Targets  Steps  Condition
+=======  =====  =============================
+1        5      orientation 0 or 1
+1        12     orientation 2 or 3
+2        64     discriminant at least 0.005
+3 or 4   512
+=======  =====  =============================
+
+A single target is less accurate in orientations 2 and 3, because a given
+relative error of Psi moves u about three times as far there. The wider bounds
+of several targets come from the 16-bit mantissas of Psi, whose one exponent is
+set by the largest eigenvalue, and from the rounding of the QR iterations when
+eigenvalues lie close together. A pair with a smaller discriminant has two
+nearly equal eigenvalues, and its error is not bounded. For two targets the
+status (VALID or MERGED) agrees with the float solution whenever the magnitude
+of the discriminant exceeds 0.005. Four targets with one near each null
+direction (u = +-1, 0, -1/2 and 1/2) leave a target near the null direction of
+every orientation, and the bounds do not hold for them. The RTL must match the
+model bit for bit.
 
 
 Unit interfaces
@@ -580,15 +635,24 @@ Part                                       Cycles
 =========================================  ===================
 six sweeps of 9,600, every pair rotating   57,600
 norm-only step                             240
-pencil step, d = 4                         3,917
+pencil step, d = 4                         3,983
 hand-over                                  3
-total                                      61,760
+total                                      61,826
 =========================================  ===================
 
-The total is 2,240 cycles below the 64,000-cycle limit and 3,625 below the
+The total is 2,174 cycles below the 64,000-cycle limit and 3,559 below the
 65,385 cycles that the processor allows a detection. The model
 (``model.swale``) gives each detection's lane time, and the testbench compares the measured interval
 between the last reports of consecutive detections with it.
+
+At the rated clocks, when a record finds the loader and a slot free and the
+lanes and the pencil unit idle, ``load_done`` comes at most 1,267 clk_core
+cycles after its last beat and the first read 3 cycles later, at most 1,270
+cycles after the last beat. While the lanes or the pencil unit run, each of
+the 272 words that the loader writes can wait up to 68 cycles for its bank,
+so ``load_done`` comes at most 19,763 cycles after the last beat. The first
+read then comes 3 cycles after the later of ``load_done`` and the ``pn_done``
+of the detection ahead.
 
 
 Clocks
@@ -702,10 +766,13 @@ Front-end reset alone
 
 ``in_ready`` is low from the second clk_fe edge after ``rst_fe_n`` falls. Beats
 in the skid buffer and in the FIFO are dropped, and so is a record that the
-loader has only partly received, without a report. A record that the loader
-holds complete, waiting for a slot or being written, is finished. Detections
-in the slots are finished and reported, and the configuration register keeps
-its value.
+loader has only partly received, without a report. ``rst_fe_n`` keeps a record
+only when the loader holds it complete, waiting for a slot or being written,
+and that record is finished. The loader takes a record's beats once the record
+before it is written into a slot, one payload beat every four clk_core cycles,
+so at the rated clocks a free loader holds a record complete at most 32
+clk_core cycles after its last beat. Detections in the slots are finished and
+reported, and the configuration register keeps its value.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -743,6 +810,13 @@ ingress sees the acknowledgement                4 clk_fe        6.66 ns
 write pointer cleared                           1 clk_fe        1.67 ns
 total                                                           26.1 ns
 ==============================================  ==============  ==========
+
+Either clock may run slower than rated, in any ratio. Each reset must then
+last at least 8 clk_core plus 10 clk_fe periods, the edges of the table
+(26.1 ns at the rated clocks). In Resets at the ports of the interface
+specification, the counts that relate one clock to the other (at most six
+clk_fe edges after ``rst_core_n`` falls and at most nine after it rises) hold
+only at the rated clocks.
 
 The round trip after ``rst_fe_n`` alone is shorter, 20.4 ns (12.2 clk_fe
 cycles). Every other pipeline of either domain is cleared by one edge of its
@@ -883,13 +957,17 @@ is limited to 60 ps at TT, about 72 ps at SS on this tree.
 Floorplan
 ---------
 
-The outline is a 1.5:1 rectangle with its long side east-west, sized at 53%
-utilization with the macros counted. Each fakeram7_128x64 is 16.72 by 21.6 um
-with its signal pins on the west edge in M4, so the eight banks take
-2,890 um2 and the core area is ``(cell area + 2,890 um2) / 0.53``. The flow
-computes this from the synthesized netlist. The height is rounded to a whole
-number of row pairs (0.54 um) and the width to sites (0.054 um). The die adds
-a 2.16 um ring for the pins. The figures below are those of the floorplan and
+The die is the outline, a 1.5:1 rectangle with its long side east-west, and
+the core is the die less a 2.16 um ring for the pins on every side, so the core
+is slightly wider than 1.5:1. The core is sized at 53% utilization with the
+macros counted. Each fakeram7_128x64 is 16.72 by 21.6 um with its signal pins
+on the west edge in M4, so the eight banks take 2,890 um2 and the core area is
+``(cell area + 2,890 um2) / 0.53``. The flow computes this from the synthesized
+netlist. The core height h solves ``(1.5 (h + 4.32) - 4.32) h = core area`` and
+is rounded to a whole number of row pairs (0.54 um), and the die width is 1.5
+times the die height, a whole number of sites (0.054 um). Where the die would
+exceed 37,600 um2, the height comes down by row pairs and the utilization rises
+above 53%. The figures below are those of the floorplan and
 macro stages of run pass6 (RTL 4bcb6cc, flow 42f2d09, ``LANES`` = 2).
 
 The eight banks stand in two columns of four, centred vertically, two rows

@@ -36,6 +36,7 @@ run                    commit   stage reached   WNS (ps)    TNS (ps)   hold   ov
 `gpl_trials`_          42f2d09  placement       -1,047.7    -1,047.7   n/a    n/a       n/a    gpl 2,207 s; trial 404 s, scan_out
 `pass7`_               c31769b  GDS (ECO 2)     +8.5        0          +1.9   0         0      123,358 cells, 60.4% of the core
 `signoff_pass7`_       c31769b  sign-off        +8.5        0          -21.6  n/a       0      shift hold on rst_core_n; reverted
+`accuracy`_            1163b20  model           n/a         n/a        n/a    n/a       n/a    pairs 45.6, three or four 294.6 steps
 =====================  =======  ==============  ==========  =========  =====  ========  =====  =====================================
 
 .. _synth_lanes: synth_lanes.rst
@@ -64,3 +65,4 @@ run                    commit   stage reached   WNS (ps)    TNS (ps)   hold   ov
 .. _gpl_trials: gpl_trials.rst
 .. _pass7: pass7.rst
 .. _signoff_pass7: signoff_pass7.rst
+.. _accuracy: accuracy.rst

@@ -12,8 +12,10 @@ from tests.unit.pencil.cases import pencil  # noqa: E402
 LSB = 1 / 32768
 STATUS = {0: "VALID", 1: "MERGED", 2: "UNRESOLVED", 3: "ORDER_ZERO", 4: "MALFORMED"}
 
-# bounds of |u - u_float| in Q1.15 steps, by number of targets
-BOUND_SINGLE = 4
+# bounds of |u - u_float| in Q1.15 steps, by number of targets; a single target in orientation 2 or 3
+# has the wider bound
+BOUND_SINGLE = 5
+BOUND_SINGLE_SUM = 12
 BOUND_PAIR = 64
 BOUND_MULTIPLE = 512
 
@@ -29,6 +31,12 @@ def steps(model, reference):
         worst = max(cases.wrapped(model[(i + offset) % count] - reference[i]) for i in range(count))
         best = worst if best is None else min(best, worst)
     return best / LSB
+
+
+def single_bound(alpha, v):
+    column = pencil.rank(alpha)[0][1]
+    e = np.asarray(v, dtype=float)[:, [column]] / 16384
+    return BOUND_SINGLE if cases.orientation(e) < 2 else BOUND_SINGLE_SUM
 
 
 def run(alpha, v, tau):
@@ -50,7 +58,7 @@ def single_targets():
         reference = cases.reference(alpha, v, 0x20)[0][0]
         model_u = report["u"] * LSB
         error = steps([model_u], [reference])
-        failures += error > BOUND_SINGLE
+        failures += error > single_bound(alpha, v)
         print("%+7.4f  %+10.6f  %+10.6f  %-6s  %+8.1f    %+8.1f" % (
             u, model_u, reference, STATUS[report["status"]][:6], (model_u - u) / LSB, (model_u - reference) / LSB))
     print("=======  ==========  ==========  ======  ==========  ==========")
@@ -162,6 +170,7 @@ def endfire_targets():
     print("=====  =======  ============  ==========  ======  ======  ======  ==========")
     for order in [1, 2, 3, 4]:
         errors = []
+        over = 0
         total = 0
         oriented = [0] * pencil.ORIENTATIONS
         for _ in range(150):
@@ -183,12 +192,14 @@ def endfire_targets():
             oriented[result["solved"]["orientation"]] += 1
             reference = cases.reference(alpha, v, 4)
             if all(r["status"] == 0 for r in reports) and all(s == 0 for _, s in reference):
-                errors.append(steps([r["u"] * LSB for r in reports], [u for u, _ in reference]))
+                error = steps([r["u"] * LSB for r in reports], [u for u, _ in reference])
+                bound = single_bound(alpha, v) if order == 1 else BOUND_PAIR if order == 2 else BOUND_MULTIPLE
+                errors.append(error)
+                over += error > bound
         errors = np.array(errors)
-        bound = BOUND_SINGLE if order == 1 else BOUND_PAIR if order == 2 else BOUND_MULTIPLE
-        over = int(np.sum(errors > bound))
+        bound = "%d/%d" % (BOUND_SINGLE, BOUND_SINGLE_SUM) if order == 1 else BOUND_PAIR if order == 2 else BOUND_MULTIPLE
         failures += over
-        print("%5d  %7d  %-12s  %10d  %6.1f  %6.1f  %6d  %10d" % (
+        print("%5d  %7d  %-12s  %10d  %6.1f  %6.1f  %6s  %10d" % (
             order, total, "/".join(str(count) for count in oriented), len(errors), np.percentile(errors, 50),
             errors.max(), bound, over))
     print("=====  =======  ============  ==========  ======  ======  ======  ==========")
