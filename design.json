@@ -70,8 +70,7 @@
       "+test=both_reset +seed=9",
       "+test=first_access +seed=10",
       "+test=both_reset +seed=11 +test_mode",
-      "+test=core_reset +seed=12",
-      "+test=endfire +seed=13"
+      "+test=core_reset +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1076,6 +1076,7 @@ module swale_doa_tb;
       "cases": begin
         run_checked(SEG_CASES);
         run_checked(SEG_ANGLES);
+        run_endfire();
       end
       "configuration": run_checked(SEG_CONFIGURATION);
       "malformed": run_checked(SEG_MALFORMED);
@@ -1090,7 +1091,6 @@ module swale_doa_tb;
       end
       "repeat_reset": run_repeat_reset();
       "first_access": run_first_access();
-      "endfire": run_endfire();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
