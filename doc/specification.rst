@@ -859,8 +859,8 @@ and each copy drives its registers without tree buffers. ASAP7 has no flip-flop 
 load enable, so every register group that loads as one is clocked through its
 own gate and needs no enable multiplexers. The gates were counted from the
 ``clock_gate`` instances in ``rtl/`` and agree with the 67 in the synthesized
-netlist of run pass6 (RTL 4bcb6cc, ``LANES`` = 2), whose clock tree stage
-split them into 1,520 copies.
+netlist of run pass8 (RTL 1163b20, ``LANES`` = 2), whose clock tree stage
+split them into 1,526 copies.
 
 ======================  ==================  ===================================================
 Module                  Gates               Registers behind the gates
@@ -929,10 +929,10 @@ overshoots on this design. The flow balances the branches instead. Every gate
 copy with its registers is one group, and the registers on each net of the
 ungated tree are another. In up to eight rounds, each group whose mean arrival
 lies below that of the latest group gets one more delay buffer at its entry,
-never past that mean and never above 320 ps. On pass6 this added 38 buffers to
-the clk_core tree and 6 to the clk_fe tree.
+never past that mean and never above 320 ps. On pass8 this added 184 buffers
+to the clk_core tree and 4 to the clk_fe tree.
 
-The insertion delays of run pass6, measured by ``flow/clock_latency.sh`` on
+The insertion delays of run pass8, measured by ``flow/clock_latency.sh`` on
 its final database with extracted parasitics and the 5% late derate of the
 constraints, are these. Each range runs from the earliest to the latest
 arrival at the sinks' clock pins.
@@ -940,13 +940,15 @@ arrival at the sinks' clock pins.
 =========  ==========  ======  ================  ================  ================
 Clock      Sinks       Pins    SS (ps)           FF (ps)           TT (ps)
 =========  ==========  ======  ================  ================  ================
-clk_core   registers   15,568  259.1 to 304.5    174.8 to 208.7    203.1 to 240.9
-clk_core   SRAMs       8       282.6 to 306.1    188.6 to 209.0    220.4 to 241.1
-clk_fe     registers   1,327   166.2 to 193.4    102.5 to 125.5    124.2 to 148.1
+clk_core   registers   15,750  268.6 to 348.5    177.3 to 253.0    208.6 to 284.2
+clk_core   SRAMs       8       298.9 to 323.5    200.6 to 220.4    233.9 to 255.3
+clk_fe     registers   1,327   141.5 to 188.0    89.6 to 121.5     107.0 to 143.6
 =========  ==========  ======  ================  ================  ================
 
-Both trees stay within the 350 ps limit at every corner. Run signoff_pass6
-reads a worst clock-pin slew of 28.6 ps and a skew of 41.6 ps.
+Both trees stay within the 350 ps limit at every corner, the clk_core tree
+by 1.5 ps at SS, where its latest pin is a register of the parameter unit's
+cosine table. Run signoff_pass8 reads a worst clock-pin slew of 27.8 ps and a
+skew of 71.8 ps.
 
 A clk_fe tree leaf can drive ten or more of the ICGx8DC copies, whose clock
 pins are large. After routing, the ECO stage replaces every tree buffer whose
@@ -968,7 +970,7 @@ is rounded to a whole number of row pairs (0.54 um), and the die width is 1.5
 times the die height, a whole number of sites (0.054 um). Where the die would
 exceed 37,600 um2, the height comes down by row pairs and the utilization rises
 above 53%. The figures below are those of the floorplan and
-macro stages of run pass6 (RTL 4bcb6cc, flow 42f2d09, ``LANES`` = 2).
+macro stages of run pass8 (RTL and flow 1163b20, ``LANES`` = 2).
 
 The eight banks stand in two columns of four, centred vertically, two rows
 apart within a column, with their pin edges facing a central channel. The west
@@ -987,15 +989,15 @@ the three strips are equally full.
 =====================================  ===================  ==================================
 Quantity                               Value                Derivation
 =====================================  ===================  ==================================
-cell area                              16,003.3 um2         synthesized netlist
-core width by height                   230.85 by 153.90 um  1.5:1, rounded (35,528 um2)
-utilization                            53.2%                (16,003.3 + 2,889.2) / 35,528
-die                                    235.17 by 158.22 um  core and the 2.16 um ring (37,209 um2)
-logic area with scan flops             17,234.7 um2         each DFFHQN counted as its SDFH twin
-mean utilization of the free core      52.8%                17,234.7 / (35,528 - 2,889.2)
-ingress, FIFO and loader               1,694.9 um2          strip of 20.84 um plus the 2 um halo
-lanes, store and sequencer             3,787.6 um2          46.6 um plus a 2 um halo each side
-parameter, pencil and egress           11,752.2 um2         the 123.97 um east of the east column
+cell area                              16,508.8 um2         synthesized netlist
+die                                    237.33 by 158.22 um  1.5:1 within 37,600 um2 (37,550 um2)
+core width by height                   233.01 by 153.90 um  the die less the 2.16 um ring (35,860 um2)
+utilization                            54.1%                (16,508.8 + 2,889.2) / 35,860
+logic area with scan flops             17,753.4 um2         each DFFHQN counted as its SDFH twin
+mean utilization of the free core      53.8%                17,753.4 / (35,860 - 2,889.2)
+ingress, FIFO and loader               1,695.0 um2          strip of 20.46 um plus the 2 um halo
+lanes, store and sequencer             3,787.6 um2          45.7 um plus a 2 um halo each side
+parameter, pencil and egress           12,270.8 um2         the 127.43 um east of the east column
 =====================================  ===================  ==================================
 
 The west strip and the channel are placement regions whose members are found
@@ -1093,8 +1095,8 @@ signoff_pass6, reads 10.84 mV (1.55%) on VDD and 7.67 mV (1.10%) on VSS at
 Size
 ----
 
-The table gives the cell counts of the synthesized netlist of run pass6 (RTL
-4bcb6cc, ``LANES`` = 2, ASAP7, LVT, slow corner), with the plan's estimates
+The table gives the cell counts of the synthesized netlist of run pass8 (RTL
+1163b20, ``LANES`` = 2, ASAP7, LVT, slow corner), with the plan's estimates
 beside them. Counts are leaf cells of the netlist by instance name, clock gates
 included, and areas are the cells' outlines in the LEF.
 
@@ -1106,20 +1108,19 @@ loader                               5,000            6,268        912
 working store logic                  3,000            3,677        493
 sweep sequencer                      2,000            2,446        367
 lanes (2)                            16,000           21,381       2,699
-parameter unit                       9,000            47,889       5,910
-pencil unit                          6,000            38,085       4,822
+parameter unit                       9,000            47,614       5,886
+pencil unit                          6,000            42,848       5,351
 egress                               1,000            1,104        223
 top and reset synchronizers                           216          35
 SRAMs                                                 8            2,889
 scan, clock tree, hold and repair    5,000            see below
-total                                50,000           123,813      18,893
+total                                50,000           128,301      19,398
 ===================================  ===============  ===========  ============
 
-Without the SRAMs the netlist has 123,805 cells, the figure that sign-off
-reports. Placement, the clock tree, hold repair and the ECO stages bring the
-routed layout of run signoff_pass6 to 122,914 logic cells and 60.4%
-utilization, fewer cells than synthesized, because the rebuffering of timing-driven
-placement removes about 12,600 buffers and inserts about 6,200. The synthesis of commit
+Without the SRAMs the netlist has 128,293 cells, the figure that sign-off
+reports. The rebuffering of timing-driven placement leaves 123,177 cells, and
+the clock tree, hold repair and the ECO stages bring the routed layout of run
+signoff_pass8 to 128,817 logic cells and 61.7% utilization. The synthesis of commit
 59f0f16 gave 122,366 cells at ``LANES`` = 2, 133,731 at ``LANES`` = 3 and
 144,884 at ``LANES`` = 4, so a lane costs about 11,000 cells with its share of
 the sequencer.

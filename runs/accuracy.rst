@@ -68,7 +68,7 @@ Not met by any orientation: four targets with one near each null direction
 (u = +-1, 0, -1/2 and 1/2). Every orientation then has a target near the
 direction at which its left matrix loses rank, and the top-level testbench's
 records at -0.5, 0 and 0.5 with a fourth near endfire gave errors of about
-8,000 steps and MERGED reports. The testbench's endfire records therefore spread
+8,000 steps and MERGED reports. The testbench's endfire segment therefore spreads
 its four-target records differently, and this case stays outside the
 specified bounds.
 

@@ -37,6 +37,8 @@ run                    commit   stage reached   WNS (ps)    TNS (ps)   hold   ov
 `pass7`_               c31769b  GDS (ECO 2)     +8.5        0          +1.9   0         0      123,358 cells, 60.4% of the core
 `signoff_pass7`_       c31769b  sign-off        +8.5        0          -21.6  n/a       0      shift hold on rst_core_n; reverted
 `accuracy`_            1163b20  model           n/a         n/a        n/a    n/a       n/a    pairs 45.6, three or four 294.6 steps
+`pass8`_               1163b20  GDS (ECO 2)     +10.7       0          +3.9   0         0      128,817 cells, 61.7% of the core
+`signoff_pass8`_       1163b20  sign-off        +10.7       0          +3.9   n/a       0      SIGNOFF PASS; XSTATE FAIL on netlist
 =====================  =======  ==============  ==========  =========  =====  ========  =====  =====================================
 
 .. _synth_lanes: synth_lanes.rst
@@ -66,3 +68,5 @@ run                    commit   stage reached   WNS (ps)    TNS (ps)   hold   ov
 .. _pass7: pass7.rst
 .. _signoff_pass7: signoff_pass7.rst
 .. _accuracy: accuracy.rst
+.. _pass8: pass8.rst
+.. _signoff_pass8: signoff_pass8.rst
