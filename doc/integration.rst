@@ -272,16 +272,16 @@ moves onto the column. Each rail has 14 bumps in all. Each bump is given as
 source points on every M9 strap of its rail under its 16 um pad. The points,
 in um from the block's lower left corner, are in ``signoff/bumps.toml``,
 written by ``flow/bumps.py`` from the lattice of ``flow/ir_floorplan.tcl``.
-Run signoff_pass8 found a worst static drop of 10.98 mV (1.57%) on VDD and
-7.69 mV (1.10%) on VSS at TT, for 65.8 mW with 3 mW added for each SRAM.
+Run signoff_pass8 found a worst static drop of 11.32 mV (1.62%) on VDD and
+7.66 mV (1.09%) on VSS at TT, for 65.8 mW with 3 mW added for each SRAM.
 
 The drops of the levels add along every path from a bump to a cell pin. The
 specification gives the block's own levels, the mesh and the grid below it,
 the whole 2% of 0.7 V (14 mV) for each rail, counted from the bump sources
 on M9. A top level that feeds the block through anything other than bumps on
 that lattice adds its own drop on top. With the same 2% limit for the whole
-path, the top's share above the block's M9 is what pass8 leaves, 3.02 mV on
-VDD and 6.31 mV on VSS, and a different bump lattice needs the block's drop
+path, the top's share above the block's M9 is what pass8 leaves, 2.68 mV on
+VDD and 6.34 mV on VSS, and a different bump lattice needs the block's drop
 measured again.
 
 

@@ -1085,11 +1085,11 @@ the widest straps and a bump of each rail within 35 um of any point. The IR
 run at the floorplan takes the SRAM power above and a logic power estimated at
 an input activity of 0.1, with the cells spread evenly over the rows, and
 checks the worst drop of each rail against 14 mV. The share of each level is
-read from the node voltages by layer in its voltage file. On the floorplan of run pass6
-it reports a worst drop of 9.97 mV (1.42%) on VDD and 7.05 mV (1.01%) on VSS,
-for 32.7 mW in all (8.70 mW of logic). The sign-off of the routed layout, run
-signoff_pass6, reads 10.84 mV (1.55%) on VDD and 7.67 mV (1.10%) on VSS at
-65.4 mW.
+read from the node voltages by layer in its voltage file. On the floorplan of run pass8
+it reports a worst drop of 10.29 mV (1.47%) on VDD and 7.32 mV (1.05%) on VSS,
+for 32.0 mW in all (8.00 mW of logic). The sign-off of the routed layout, run
+signoff_pass8, reads 11.32 mV (1.62%) on VDD and 7.66 mV (1.09%) on VSS at
+65.8 mW.
 
 
 Size

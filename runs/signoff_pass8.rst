@@ -27,7 +27,7 @@ setup shift SS        +891.1 ps                         +818.8 ps
 hold func/shift FF    +4.8 ps                           +3.9 ps
 electrical            pass                              pass
 clock slew, skew      28.6 ps, 41.6 ps                  27.8 ps, 71.8 ps
-IR drop VDD / VSS     1.55% / 1.10%                     1.57% / 1.10% (pass 6's supply points)
+IR drop VDD / VSS     1.55% / 1.10%                     1.62% / 1.09%
 power                 65.4 mW                           65.8 mW
 die                   235.17 by 158.22 um (37,209 um2)  237.33 by 158.22 um (37,550 um2)
 cells                 123,805 synthesized, 122,914      128,293 synthesized, 128,817
@@ -71,10 +71,19 @@ flops hold known ones. The miss stands in signoff/pending (xstate_netlist).
 Supply points
 -------------
 
-The sign-off above read signoff/bumps.toml as written for pass 6. The die of
-pass8 is 2.16 um wider, so the lattice of flow/ir_floorplan.tcl, centred on
-the die, moves, and the points that ``python3 flow/bumps.py`` derives from the
-IR run at pass8's floorplan differ (commit bbb03eb).
+The sign-off above read signoff/bumps.toml as written for pass 6, and its IR
+check read 1.57% on VDD and 1.10% on VSS. The die of pass8 is 2.16 um wider,
+so the lattice of flow/ir_floorplan.tcl, centred on the die, moves, and the
+points that ``python3 flow/bumps.py`` derives from the IR run at pass8's
+floorplan differ (commit bbb03eb). ``signoff run signoff/swale_doa.toml
+--record`` on a clean checkout of bbb03eb with the same build folder gave
+SIGNOFF PASS again (28 checks, the recorded figures unchanged) and::
+
+  drop/VDD 1.6169 % (at most 2), 11.3 mV at u_store.gen_bank[2].u_ram (32.984, 90.192)
+  drop/VSS 1.0943 % (at most 2), 7.66 mV at u_store.gen_bank[1].u_ram (32.984, 67.68)
+
+The project's own scripts were not run again for that commit, because none of
+them reads the supply points (the IR run at the floorplan places its own).
 
 Beside the run, ``make bank-map`` on the routed netlist of pass8 found four
 detections and nine reports of the RTL and of the netlist equal to the model

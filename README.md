@@ -28,7 +28,7 @@ The block is not signed off. Run pass8 took RTL 1163b20, whose pencil unit solve
 | SLVT at most 25% of cells | 0.7% | signoff_pass8, 1163b20 |
 | outline 1.5:1, 53% starting utilization, die at most 37,600 um2 | 237.33 by 158.22 um (1.5000:1, 37,550 um2); 54.1% at the floorplan (open), 61.7% routed | pass8, signoff_pass8 |
 | signals on M1 to M7, M8 and M9 for power | 0 router violations; sign-off routing, lvs and drc pass | signoff_pass8, 1163b20 |
-| static IR drop at most 2% per rail | sign-off: VDD 1.57%, VSS 1.10%, at 65.8 mW, on the supply points of pass 6; 1.47% VDD at the floorplan | signoff_pass8, 1163b20 |
+| static IR drop at most 2% per rail | sign-off: VDD 1.62%, VSS 1.09%, at 65.8 mW; 1.47% VDD at the floorplan | signoff_pass8, bbb03eb |
 | scan: every chain shifts | 8 chains, SCAN PASS on the routed netlist; 1,973 hold buffers at the tree | signoff_pass8, pass8 |
 | electrical | every port buffered; no pin over the slew, capacitance or fanout limits in sign-off | signoff_pass8, 1163b20 |
 
