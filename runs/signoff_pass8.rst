@@ -59,14 +59,19 @@ unknown, while the tag, order, index and mantissa fields are correct::
   XSTATE FAIL
 
 Every field that the orientation of the pencil reaches is unknown, and no
-other is, so the orientation register or the weights that set it hold an
-unknown after the first detection's read. The four projection sums of the
-pencil unit have no reset and start unknown, and their load of a column's
-first word selects zero in place of the previous sum. The RTL run resolves
-that select, and the mapped logic need not. The two-state gate-level runs of
-sign-off (gatesim, 24 of 24) and the bank-map run of the routed netlist give
-every report bit for bit, so the netlist computes the right values once its
-flops hold known ones. The miss stands in signoff/pending (xstate_netlist).
+other is. A probe of the same simulation found the orientation register
+unknown from the end of the first detection's read (13,455 ns) and the
+weights of orientations 2 and 3 unknown from the end of the first column
+(13,360 ns). Bit 17 of ``sum_pairs`` turned unknown when the column's fourth
+word was added (13,359 ns), while ``sum_ones``, ``sum_split`` and
+``sum_alternate`` and the two bits probed of the read word stayed known. A trial
+synthesis that clears the four sums in reset, run through the same script
+and not committed, failed in the same way, so the source is not yet found.
+The RTL run resolves whatever select lets the unknown through, and the mapped
+logic does not. The two-state gate-level runs of sign-off (gatesim, 24 of 24)
+and the bank-map run of the routed netlist give every report bit for bit, so
+the netlist computes the right values once its flops hold known ones. The
+miss stands in signoff/pending (xstate_netlist).
 
 Supply points
 -------------
