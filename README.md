@@ -8,7 +8,7 @@ The picture shows run pass8, the routed layout of RTL 1163b20, with the cells co
 
 ## Status
 
-The block is not signed off. Run pass8 took RTL 1163b20, whose pencil unit solves the pencil in one of four orientations so that targets near endfire are reported correctly, through the flow with the 1.5:1 die, the post-route ECO stage and its second round to GDS (runs/pass8.rst). `make signoff SIGNOFF_ARGS=--record` on a clean checkout with that build folder gave SIGNOFF PASS (28 checks passed), and the scan-shift, insertion-delay, final and IR scripts and the four-state run of the RTL passed, but the four-state run of the synthesized netlist failed: the u and status fields of the first detection's reports are unknown there (runs/signoff_pass8.rst). The items of signoff/pending are that failure, the design's size (2.6 times the plan) and the starting utilization of 54.1%, which the 37,600 um2 die limit forces once the pencil unit has grown.
+The block is not signed off. Run pass8 took RTL 1163b20, whose pencil unit solves the pencil in one of four orientations so that targets near endfire are reported correctly, through the flow with the 1.5:1 die, the post-route ECO stage and its second round to GDS (runs/pass8.rst). `make signoff SIGNOFF_ARGS=--record` on a clean checkout with that build folder gave SIGNOFF PASS (28 checks passed), and the scan-shift, insertion-delay, final and IR scripts and the four-state run of the RTL passed, but the four-state run of the synthesized netlist failed: the u and status fields of its reports are unknown there (runs/signoff_pass8.rst). The items of signoff/pending are that failure, the design's size (2.6 times the plan) and the starting utilization of 54.1%, which the 37,600 um2 die limit forces once the pencil unit has grown.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
