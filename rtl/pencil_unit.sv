@@ -1450,8 +1450,15 @@ module pencil_unit
   assign word_pairs = -18'(element[1]) - 18'(element[2]) + 18'(element[3]) + 18'(element[4]);
   assign word_first = !read_part[0];
 
+  // The sums are cleared in IDLE although the first word of each half overwrites them. Synthesis
+  // folds that overwrite into the adder, where gate-level simulation lets an unknown power-up sum through.
   always_ff @(posedge gclk) begin
-    if (op_live && op_slot == 4'd0) begin
+    if (state == IDLE) begin
+      sum_ones <= '0;
+      sum_split <= '0;
+      sum_alternate <= '0;
+      sum_pairs <= '0;
+    end else if (op_live && op_slot == 4'd0) begin
       if (!read_part[1]) begin
         sum_ones <= (word_first ? 19'sd0 : sum_ones) + 19'(word_ones);
         sum_split <= (word_first ? 19'sd0 : sum_split) + 19'(word_split);
@@ -1713,6 +1720,14 @@ module pencil_unit
     for (int i = 0; i < 4; i++) begin
       if (root_valid[i]) begin
         eig_value[i] <= eig_value[i] + root[i];
+      end
+    end
+
+    // cleared last for the same reason as the projection sums, since the load at EIGEN shares logic
+    // with the root's add
+    if (state == IDLE) begin
+      for (int i = 0; i < 4; i++) begin
+        eig_value[i] <= '0;
       end
     end
   end
