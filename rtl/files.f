@@ -1,6 +1,7 @@
 rtl/swale_pkg.sv
 rtl/clock_gate.sv
 rtl/sync_bits.sv
+rtl/clear_register.sv
 rtl/reset_sync.sv
 rtl/ingress.sv
 rtl/async_fifo.sv

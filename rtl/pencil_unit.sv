@@ -1450,24 +1450,47 @@ module pencil_unit
   assign word_pairs = -18'(element[1]) - 18'(element[2]) + 18'(element[3]) + 18'(element[4]);
   assign word_first = !read_part[0];
 
-  // The sums are cleared in IDLE although the first word of each half overwrites them. Synthesis
-  // folds that overwrite into the adder, where gate-level simulation lets an unknown power-up sum through.
-  always_ff @(posedge gclk) begin
-    if (state == IDLE) begin
-      sum_ones <= '0;
-      sum_split <= '0;
-      sum_alternate <= '0;
-      sum_pairs <= '0;
-    end else if (op_live && op_slot == 4'd0) begin
-      if (!read_part[1]) begin
-        sum_ones <= (word_first ? 19'sd0 : sum_ones) + 19'(word_ones);
-        sum_split <= (word_first ? 19'sd0 : sum_split) + 19'(word_split);
-      end else begin
-        sum_alternate <= (word_first ? 19'sd0 : sum_alternate) + 19'(word_alternate);
-        sum_pairs <= (word_first ? 19'sd0 : sum_pairs) + 19'(word_pairs);
-      end
-    end
-  end
+  // The sums are cleared in IDLE although the first word of each half overwrites them. That overwrite
+  // shares the adder's logic, where gate-level simulation would let an unknown power-up sum through.
+  logic sums_clear;
+  logic lower_add;
+  logic upper_add;
+
+  assign sums_clear = state == IDLE;
+  assign lower_add = op_live && op_slot == 4'd0 && !read_part[1];
+  assign upper_add = op_live && op_slot == 4'd0 && read_part[1];
+
+  clear_register #(.WIDTH(19)) u_sum_ones (
+    .clk    (gclk),
+    .clear  (sums_clear),
+    .enable (lower_add),
+    .d      ((word_first ? 19'sd0 : sum_ones) + 19'(word_ones)),
+    .q      (sum_ones)
+  );
+
+  clear_register #(.WIDTH(19)) u_sum_split (
+    .clk    (gclk),
+    .clear  (sums_clear),
+    .enable (lower_add),
+    .d      ((word_first ? 19'sd0 : sum_split) + 19'(word_split)),
+    .q      (sum_split)
+  );
+
+  clear_register #(.WIDTH(19)) u_sum_alternate (
+    .clk    (gclk),
+    .clear  (sums_clear),
+    .enable (upper_add),
+    .d      ((word_first ? 19'sd0 : sum_alternate) + 19'(word_alternate)),
+    .q      (sum_alternate)
+  );
+
+  clear_register #(.WIDTH(19)) u_sum_pairs (
+    .clk    (gclk),
+    .clear  (sums_clear),
+    .enable (upper_add),
+    .d      ((word_first ? 19'sd0 : sum_pairs) + 19'(word_pairs)),
+    .q      (sum_pairs)
+  );
 
   // after a column's last word, each weight keeps the larger of itself and its projection's magnitude
   logic signed [19:0] projection [4];
@@ -1503,18 +1526,17 @@ module pencil_unit
     end
   end
 
+  for (genvar i = 0; i < 4; i++) begin : gen_weight
+    clear_register #(.WIDTH(20)) u_weight (
+      .clk    (gclk),
+      .clear  (state != READ && state != ORIENT),
+      .enable (column_done && magnitude[i] > weight[i]),
+      .d      (magnitude[i]),
+      .q      (weight[i])
+    );
+  end
+
   always_ff @(posedge gclk) begin
-    if (state != READ && state != ORIENT) begin
-      for (int i = 0; i < 4; i++) begin
-        weight[i] <= '0;
-      end
-    end else if (column_done) begin
-      for (int i = 0; i < 4; i++) begin
-        if (magnitude[i] > weight[i]) begin
-          weight[i] <= magnitude[i];
-        end
-      end
-    end
     if (state == IDLE) begin
       orientation <= '0;
     end else if (state == READ && tick == 8'd36 * 8'(order) + 8'd4) begin
@@ -1691,17 +1713,41 @@ module pencil_unit
   end
 
   // eigenvalues from 1 by 1 and 2 by 2 blocks
+  logic               eig_loading;
+  logic signed [26:0] eig_load [4];
+
+  assign eig_loading = state == EIGEN && tick == 8'd2;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      if (block_size_q[block_start_q[i]] == 3'd1) begin
+        eig_load[i] = 27'(diagonal[i]) <<< 9;
+      end else if (block_size_q[block_start_q[i]] == 3'd2) begin
+        eig_load[i] = pair_sum[block_start_q[i]] <<< 8;
+      end else begin
+        eig_load[i] = '0;
+      end
+    end
+  end
+
+  // cleared in IDLE for the same reason as the projection sums, since the load shares logic with
+  // the root's add
+  for (genvar i = 0; i < 4; i++) begin : gen_eig_value
+    clear_register #(.WIDTH(27)) u_eig_value (
+      .clk    (gclk),
+      .clear  (state == IDLE),
+      .enable (eig_loading || root_valid[i]),
+      .d      (root_valid[i] ? eig_value[i] + root[i] : eig_load[i]),
+      .q      (eig_value[i])
+    );
+  end
+
   always_ff @(posedge gclk) begin
-    if (state == EIGEN && tick == 8'd2) begin
+    if (eig_loading) begin
       for (int i = 0; i < 4; i++) begin
-        if (block_size_q[block_start_q[i]] == 3'd1) begin
-          eig_value[i] <= 27'(diagonal[i]) <<< 9;
-          eig_status[i] <= STATUS_VALID;
-        end else if (block_size_q[block_start_q[i]] == 3'd2) begin
-          eig_value[i] <= pair_sum[block_start_q[i]] <<< 8;
+        if (block_size_q[block_start_q[i]] == 3'd1 || block_size_q[block_start_q[i]] == 3'd2) begin
           eig_status[i] <= STATUS_VALID;
         end else begin
-          eig_value[i] <= '0;
           eig_status[i] <= STATUS_UNRESOLVED;
         end
       end
@@ -1716,19 +1762,6 @@ module pencil_unit
       merged[2'(tick - 8'd9)] <= 1'b1;
       eig_status[2'(tick - 8'd9)] <= STATUS_MERGED;
       eig_status[2'(tick - 8'd8)] <= STATUS_MERGED;
-    end
-    for (int i = 0; i < 4; i++) begin
-      if (root_valid[i]) begin
-        eig_value[i] <= eig_value[i] + root[i];
-      end
-    end
-
-    // cleared last for the same reason as the projection sums, since the load at EIGEN shares logic
-    // with the root's add
-    if (state == IDLE) begin
-      for (int i = 0; i < 4; i++) begin
-        eig_value[i] <= '0;
-      end
     end
   end
 

@@ -9,7 +9,7 @@ python3 tests/unit/pencil/generate.py "$BUILD/vectors.hex" "$@"
 cat > "$BUILD/read.ys" <<EOF
 plugin -i slang
 read_verilog -sv -lib sim/ICGx1_ASAP7_75t_L.sv
-read_slang --top pencil_unit --single-unit --compat vcs --timescale 1ns/1ps --ignore-timing --ignore-assertions --unroll-limit 100000 rtl/swale_pkg.sv rtl/clock_gate.sv rtl/pencil_dot.sv rtl/pencil_octant.sv rtl/pencil_unit.sv
+read_slang --top pencil_unit --single-unit --compat vcs --timescale 1ns/1ps --ignore-timing --ignore-assertions --unroll-limit 100000 rtl/swale_pkg.sv rtl/clock_gate.sv rtl/clear_register.sv rtl/pencil_dot.sv rtl/pencil_octant.sv rtl/pencil_unit.sv
 hierarchy -top pencil_unit
 proc
 flatten
@@ -34,7 +34,7 @@ bench() {
 }
 
 status=0
-bench rtl rtl/pencil_dot.sv rtl/pencil_octant.sv rtl/pencil_unit.sv || status=1
+bench rtl rtl/clear_register.sv rtl/pencil_dot.sv rtl/pencil_octant.sv rtl/pencil_unit.sv || status=1
 bench yosys "$BUILD/pencil_yosys.v" || status=1
 if [ $status -eq 0 ]; then
   echo PASS

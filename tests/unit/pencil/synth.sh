@@ -19,7 +19,7 @@ liberty="-liberty SIMPLE_LVT_SS_nldm_211120.lib -liberty AO_LVT_SS_nldm_211120.l
 cat > synth.ys <<EOF
 plugin -i slang
 read_liberty -lib SEQ_LVT_SS.lib
-read_slang $root/rtl/swale_pkg.sv $root/rtl/clock_gate.sv $root/rtl/pencil_dot.sv $root/rtl/pencil_octant.sv $root/rtl/pencil_unit.sv --top pencil_unit
+read_slang $root/rtl/swale_pkg.sv $root/rtl/clock_gate.sv $root/rtl/clear_register.sv $root/rtl/pencil_dot.sv $root/rtl/pencil_octant.sv $root/rtl/pencil_unit.sv --top pencil_unit
 hierarchy -top pencil_unit
 chformal -remove
 synth -top pencil_unit -flatten
