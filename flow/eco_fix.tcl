@@ -117,6 +117,60 @@ proc relocate {inst reason} {
     [[$inst getMaster] getName] $loads [ord::dbu_to_microns $distance] $reason]
 }
 
+# a buffer on a failing path first grows one drive step at a time while its
+# endpoint gains and hold at FF keeps its margin, and a sized buffer stays
+# where it is. on pass9 the write-data select of bank 3 ran through a BUFx2
+# with 11 loads (144 ps of slew), and moving its repeaters to their loads made
+# the routed path 35 ps slower instead of faster.
+set drive_steps {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f}
+set hold_floor [expr {min([sta::worst_slack -min], 3.0)}]
+proc endpoint_slack {pin} {
+  return [expr {min([get_property $pin slack_max_rise], [get_property $pin slack_max_fall])}]
+}
+proc size_up {cell endpoint_pin reason} {
+  global drive_steps hold_floor moved
+  set inst [sta::sta_to_db_inst $cell]
+  if {[dict exists $moved [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+    return
+  }
+  set start [[$inst getMaster] getName]
+  if {![regexp {^(BUFx\w+)_ASAP7_75t_(S?L)$} $start -> size vt]} {
+    return
+  }
+  set step [lsearch -exact $drive_steps $size]
+  if {$step < 0} {
+    return
+  }
+  set best [endpoint_slack $endpoint_pin]
+  set kept $start
+  foreach next [lrange $drive_steps [expr {$step + 1}] end] {
+    replace_cell $cell [lindex [get_lib_cells */${next}_ASAP7_75t_$vt] 0]
+    set slack [endpoint_slack $endpoint_pin]
+    if {$slack <= $best + 0.5 || [sta::worst_slack -min] < $hold_floor} {
+      replace_cell $cell [lindex [get_lib_cells */$kept] 0]
+      break
+    }
+    set best $slack
+    set kept ${next}_ASAP7_75t_$vt
+  }
+  if {$kept ne $start} {
+    dict set moved [$inst getName] 1
+    puts [format "eco_fix: %s %s to %s, endpoint slack %.1f ps, %s" [$inst getName] $start $kept $best $reason]
+  }
+}
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0 -scenes SS] {
+  set endpoint_pin [get_property $path endpoint]
+  set endpoint [get_full_name $endpoint_pin]
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output" && ![get_property $pin is_port] && [endpoint_slack $endpoint_pin] < 0.0} {
+      size_up [get_cells -of_objects $pin] $endpoint_pin "path to $endpoint"
+    }
+  }
+}
+puts [format "eco_fix: after sizing, worst setup slack %.1f ps, tns %.1f ps, worst hold slack %.1f ps" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+
 foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 5.0 -scenes SS] {
   set endpoint [get_full_name [get_property $path endpoint]]
   foreach point [lreverse [get_property $path points]] {
