@@ -158,13 +158,24 @@ proc size_up {cell endpoint_pin reason} {
     puts [format "eco_fix: %s %s to %s, endpoint slack %.1f ps, %s" [$inst getName] $start $kept $best $reason]
   }
 }
+
+# the paths are read before any cell changes, since a change invalidates them
+set failing {}
 foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0 -scenes SS] {
-  set endpoint_pin [get_property $path endpoint]
-  set endpoint [get_full_name $endpoint_pin]
+  set cells {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
-    if {[get_property $pin direction] eq "output" && ![get_property $pin is_port] && [endpoint_slack $endpoint_pin] < 0.0} {
-      size_up [get_cells -of_objects $pin] $endpoint_pin "path to $endpoint"
+    if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+      lappend cells [get_cells -of_objects $pin]
+    }
+  }
+  lappend failing [list [get_property $path endpoint] $cells]
+}
+foreach entry $failing {
+  lassign $entry endpoint_pin cells
+  foreach cell $cells {
+    if {[endpoint_slack $endpoint_pin] < 0.0} {
+      size_up $cell $endpoint_pin "path to [get_full_name $endpoint_pin]"
     }
   }
 }
