@@ -9,12 +9,12 @@ The ports, packets and reports are specified in `the interface
 <specification.html>`_. This manual gives what the top level needs to place,
 route, time, test and power the block.
 
-Figures are named by their run. Run pass8 is the routed layout of RTL commit
-1163b20, built by the flow of the same commit, and the hand-off views described
+Figures are named by their run. Run pass9 is the routed layout of RTL commit
+5f636a5, built by the flow of commit e3ae344, and the hand-off views described
 here were written from its final database. Its synthesis keeps every flop
 unmerged and under its RTL name, and two ECO stages on the routed layout
 (``flow/eco.tcl`` and ``flow/eco_fix.tcl``) repair it before the final
-database is written. Run signoff_pass8 is the sign-off of that database.
+database is written. Run signoff_pass9 is the sign-off of that database.
 
 
 Hand-off views
@@ -64,14 +64,15 @@ ASAP7 has one set of extraction rules, so the three SPEF files hold the same
 parasitics and differ only in their header.
 
 The session that writes each model also reports its worst slacks, without
-port drivers. At FF it reads a hold slack of -1.1 ps on pass8, from
-``scan_in[3]`` to the scan input of ``u_store.pn_rdata[39]$_DFF_P_``, because
+port drivers. At FF it reads a hold slack of -1.8 ps on pass9, from
+``scan_in[4]`` to the scan input of ``u_pencil.wide[1][5]$_DFFE_PP_``, because
 an undriven input switches in zero time there. With the BUFx2_ASAP7_75t_R
-driver of the constraints the path passes, and run signoff_pass8 gives a
-worst hold slack of +3.9 ps at FF over the whole block. The hold times in the models are
+driver of the constraints the path passes, and run signoff_pass9 gives a
+worst hold slack at FF of +5.0 ps in the functional mode and +2.8 ps in the
+shift mode over the whole block. The hold times in the models are
 single values taken at that zero transition, so they are at least as strict
 as the block's real requirement for any driver that the top uses. The
-3.9 ps at FF is all the hold margin that the block keeps for differences
+2.8 ps at FF is all the hold margin that the block keeps for differences
 between the top's timing of its internal paths and its own sign-off.
 
 
@@ -105,28 +106,28 @@ Clocks
 =========  =========  ==========  ===============  ===============  ===============  ==========
 Clock      Period     Frequency   Insertion SS     Insertion FF     Insertion TT     Budget
 =========  =========  ==========  ===============  ===============  ===============  ==========
-clk_core   1.176 ns   850 MHz     348.5 ps         253.0 ps         284.2 ps         350 ps
-clk_fe     1.666 ns   600 MHz     188.0 ps         121.5 ps         143.6 ps         350 ps
+clk_core   1.176 ns   850 MHz     315.3 ps         224.4 ps         254.2 ps         350 ps
+clk_fe     1.666 ns   600 MHz     191.0 ps         125.4 ps         147.1 ps         350 ps
 =========  =========  ==========  ===============  ===============  ===============  ==========
 
 The insertion delay is the latest clock arrival at any register or SRAM
 clock pin, with the 5% late derate of the constraints, measured by
-``flow/clock_latency.sh`` on the final database of run pass8 with extracted
+``flow/clock_latency.sh`` on the final database of run pass9 with extracted
 parasitics, in one session for each corner. At SS the SRAM clock pins arrive
-at 298.9 to 323.5 ps and the clk_core registers at 268.6 to 348.5 ps, with a
-mean of 290.6 ps. The latest clk_core pin is a register of the parameter
-unit (``u_param.segment_cosine[29][4]$_DFF_P_``) at every corner. Both clocks
-stay within the 350 ps budget at every corner, clk_core by 1.5 ps at SS.
+at 275.6 to 311.8 ps and the clk_core registers at 256.7 to 315.3 ps, with a
+mean of 282.8 ps. The latest clk_core pin is a register of a lane
+(``gen_lane[0].u_lane.product_sum[135]$_DFF_P_``) at every corner. Both clocks
+stay within the 350 ps budget at every corner, clk_core by 34.7 ps at SS.
 
 The timing models give the tree of each clock as the earliest and latest
 arrival of a rising edge at the block's clock sinks, without derates, from the
-hand-off views of the pass8 database:
+hand-off views of the pass9 database:
 
 =========  ==================  ==================  ==================
 Clock      SS (ps)             FF (ps)             TT (ps)
 =========  ==================  ==================  ==================
-clk_core   210.0 to 299.0      146.3 to 226.6      167.9 to 250.0
-clk_fe     94.2 to 145.1       66.3 to 100.8       75.5 to 115.3
+clk_core   199.0 to 267.6      137.4 to 199.5      158.2 to 221.5
+clk_fe     95.6 to 148.2       67.8 to 104.6       76.9 to 118.7
 =========  ==================  ==================  ==================
 
 The two clocks are asynchronous to each other. Every crossing inside the
@@ -250,8 +251,8 @@ number of inversions returns its data inverted at ``scan_out``.
 
 .. include:: integration_chains.inc
 
-``tests/scan/run.sh`` shifted every chain of the pass8 netlist in run
-signoff_pass8 (SCAN PASS).
+``tests/scan/run.sh`` shifted every chain of the pass9 netlist in run
+signoff_pass9 (SCAN PASS).
 Clock gates are opened by ``scan_en`` during shift.
 
 
@@ -272,16 +273,16 @@ moves onto the column. Each rail has 14 bumps in all. Each bump is given as
 source points on every M9 strap of its rail under its 16 um pad. The points,
 in um from the block's lower left corner, are in ``signoff/bumps.toml``,
 written by ``flow/bumps.py`` from the lattice of ``flow/ir_floorplan.tcl``.
-Run signoff_pass8 found a worst static drop of 11.32 mV (1.62%) on VDD and
-7.66 mV (1.09%) on VSS at TT, for 65.8 mW with 3 mW added for each SRAM.
+Run signoff_pass9 found a worst static drop of 11.33 mV (1.62%) on VDD and
+7.62 mV (1.09%) on VSS at TT, for 65.5 mW with 3 mW added for each SRAM.
 
 The drops of the levels add along every path from a bump to a cell pin. The
 specification gives the block's own levels, the mesh and the grid below it,
 the whole 2% of 0.7 V (14 mV) for each rail, counted from the bump sources
 on M9. A top level that feeds the block through anything other than bumps on
 that lattice adds its own drop on top. With the same 2% limit for the whole
-path, the top's share above the block's M9 is what pass8 leaves, 2.68 mV on
-VDD and 6.34 mV on VSS, and a different bump lattice needs the block's drop
+path, the top's share above the block's M9 is what pass9 leaves, 2.67 mV on
+VDD and 6.38 mV on VSS, and a different bump lattice needs the block's drop
 measured again.
 
 
@@ -301,7 +302,7 @@ Views and their checks
 ----------------------
 
 ``make handoff`` ends by reading every view back, and fails on any warning of
-the reading tools. It was run on the pass8 final database with four
+the reading tools. It was run on the pass9 final database with four
 threads, and every check passed.
 
 =========================  ===================================================================
@@ -320,26 +321,26 @@ netlist, SPEF, SDC         the netlist linked with the kit's LEF and SS Liberty,
                            ``check_setup -verbose`` clean in both modes
 =========================  ===================================================================
 
-The reference pins of the pass8 SDC files are these:
+The reference pins of the pass9 SDC files are these:
 
 =======  ==========  ================================================
 Mode     Clock       Reference pin
 =======  ==========  ================================================
-func     clk_core    ``u_pencil.root[2][20]$_DFF_P_/CLK``
-func     clk_fe      ``u_ingress.u_core_rst_sync.stage[2]$_DFF_P_/CLK``
-shift    clk_core    ``u_sweep_seq.lane_desc_j[0]$_DFF_P_/CLK``
+func     clk_core    ``u_param.root_remainder[11][24]$_DFF_P_/CLK``
+func     clk_fe      ``u_fifo.memory[994]$_DFF_P_/CLK``
+shift    clk_core    ``u_egress.write_pointer[0]$_SDFF_PP0_/CLK``
 shift    clk_fe      ``u_ingress.u_core_rst_sync.stage[2]$_DFF_P_/CLK``
 =======  ==========  ================================================
 
 On the netlist with the SS SPEF, the functional mode gives a worst setup
-slack of +10.7 ps and a worst hold slack of +27.3 ps, and the shift mode
-gives +818.8 ps and +27.3 ps. Both setup figures equal those of run
-signoff_pass8.
+slack of +9.7 ps and a worst hold slack of +25.0 ps, and the shift mode
+gives +897.4 ps and +25.0 ps. Both setup figures equal those of run
+signoff_pass9.
 
 OpenSTA passes no rising edge through an ICGx8DC clock gate whose SE pin is
 held at 1. In the shift mode as written, a plain OpenSTA session therefore
 leaves every register behind a clock gate without a clock, 31,815 endpoints on
-pass5. The sign-off command times them. The hand-off check holds the 1,526
-SE pins of pass8 low in its own session, so that the clocks reach those
+pass5. The sign-off command times them. The hand-off check holds the 1,450
+SE pins of pass9 low in its own session, so that the clocks reach those
 registers, and the top must do the same or use a timer that propagates the
 clock through an open gate.

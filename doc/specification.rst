@@ -859,8 +859,8 @@ and each copy drives its registers without tree buffers. ASAP7 has no flip-flop 
 load enable, so every register group that loads as one is clocked through its
 own gate and needs no enable multiplexers. The gates were counted from the
 ``clock_gate`` instances in ``rtl/`` and agree with the 67 in the synthesized
-netlist of run pass8 (RTL 1163b20, ``LANES`` = 2), whose clock tree stage
-split them into 1,526 copies.
+netlist of run pass9 (RTL 5f636a5, ``LANES`` = 2), whose clock tree stage
+split them into 1,450 copies.
 
 ======================  ==================  ===================================================
 Module                  Gates               Registers behind the gates
@@ -929,10 +929,10 @@ overshoots on this design. The flow balances the branches instead. Every gate
 copy with its registers is one group, and the registers on each net of the
 ungated tree are another. In up to eight rounds, each group whose mean arrival
 lies below that of the latest group gets one more delay buffer at its entry,
-never past that mean and never above 320 ps. On pass8 this added 184 buffers
-to the clk_core tree and 4 to the clk_fe tree.
+never past that mean and never above 320 ps. On pass9 this added 154 buffers
+to the clk_core tree and 3 to the clk_fe tree.
 
-The insertion delays of run pass8, measured by ``flow/clock_latency.sh`` on
+The insertion delays of run pass9, measured by ``flow/clock_latency.sh`` on
 its final database with extracted parasitics and the 5% late derate of the
 constraints, are these. Each range runs from the earliest to the latest
 arrival at the sinks' clock pins.
@@ -940,15 +940,15 @@ arrival at the sinks' clock pins.
 =========  ==========  ======  ================  ================  ================
 Clock      Sinks       Pins    SS (ps)           FF (ps)           TT (ps)
 =========  ==========  ======  ================  ================  ================
-clk_core   registers   15,750  268.6 to 348.5    177.3 to 253.0    208.6 to 284.2
-clk_core   SRAMs       8       298.9 to 323.5    200.6 to 220.4    233.9 to 255.3
-clk_fe     registers   1,327   141.5 to 188.0    89.6 to 121.5     107.0 to 143.6
+clk_core   registers   15,750  256.7 to 315.3    168.1 to 224.4    198.2 to 254.2
+clk_core   SRAMs       8       275.6 to 311.8    182.7 to 213.6    214.4 to 246.6
+clk_fe     registers   1,327   142.3 to 191.0    91.0 to 125.4     108.3 to 147.1
 =========  ==========  ======  ================  ================  ================
 
 Both trees stay within the 350 ps limit at every corner, the clk_core tree
-by 1.5 ps at SS, where its latest pin is a register of the parameter unit's
-cosine table. Run signoff_pass8 reads a worst clock-pin slew of 27.8 ps and a
-skew of 71.8 ps.
+by 34.7 ps at SS, where its latest pin is a register of a lane's product sum.
+Run signoff_pass9 reads a worst clock-pin slew of 26.8 ps and a skew of
+51.8 ps.
 
 A clk_fe tree leaf can drive ten or more of the ICGx8DC copies, whose clock
 pins are large. After routing, the ECO stage replaces every tree buffer whose
@@ -970,7 +970,7 @@ is rounded to a whole number of row pairs (0.54 um), and the die width is 1.5
 times the die height, a whole number of sites (0.054 um). Where the die would
 exceed 37,600 um2, the height comes down by row pairs and the utilization rises
 above 53%. The figures below are those of the floorplan and
-macro stages of run pass8 (RTL and flow 1163b20, ``LANES`` = 2).
+macro stages of run pass9 (RTL and flow 5f636a5, ``LANES`` = 2).
 
 The eight banks stand in two columns of four, centred vertically, two rows
 apart within a column, with their pin edges facing a central channel. The west
@@ -989,15 +989,15 @@ the three strips are equally full.
 =====================================  ===================  ==================================
 Quantity                               Value                Derivation
 =====================================  ===================  ==================================
-cell area                              16,508.8 um2         synthesized netlist
+cell area                              16,555.6 um2         synthesized netlist
 die                                    237.33 by 158.22 um  1.5:1 within 37,600 um2 (37,550 um2)
 core width by height                   233.01 by 153.90 um  the die less the 2.16 um ring (35,860 um2)
-utilization                            54.1%                (16,508.8 + 2,889.2) / 35,860
-logic area with scan flops             17,753.4 um2         each DFFHQN counted as its SDFH twin
-mean utilization of the free core      53.8%                17,753.4 / (35,860 - 2,889.2)
-ingress, FIFO and loader               1,695.0 um2          strip of 20.46 um plus the 2 um halo
-lanes, store and sequencer             3,787.6 um2          45.7 um plus a 2 um halo each side
-parameter, pencil and egress           12,270.8 um2         the 127.43 um east of the east column
+utilization                            54.2%                (16,555.6 + 2,889.2) / 35,860
+logic area with scan flops             17,800.3 um2         each DFFHQN counted as its SDFH twin
+mean utilization of the free core      54.0%                17,800.3 / (35,860 - 2,889.2)
+ingress, FIFO and loader               1,695.0 um2          strip of 20.41 um plus the 2 um halo
+lanes, store and sequencer             3,787.6 um2          45.6 um plus a 2 um halo each side
+parameter, pencil and egress           12,317.7 um2         the 127.59 um east of the east column
 =====================================  ===================  ==================================
 
 The west strip and the channel are placement regions whose members are found
@@ -1085,18 +1085,18 @@ the widest straps and a bump of each rail within 35 um of any point. The IR
 run at the floorplan takes the SRAM power above and a logic power estimated at
 an input activity of 0.1, with the cells spread evenly over the rows, and
 checks the worst drop of each rail against 14 mV. The share of each level is
-read from the node voltages by layer in its voltage file. On the floorplan of run pass8
-it reports a worst drop of 10.29 mV (1.47%) on VDD and 7.32 mV (1.05%) on VSS,
+read from the node voltages by layer in its voltage file. On the floorplan of run pass9
+it reports a worst drop of 10.83 mV (1.55%) on VDD and 7.18 mV (1.03%) on VSS,
 for 32.0 mW in all (8.00 mW of logic). The sign-off of the routed layout, run
-signoff_pass8, reads 11.32 mV (1.62%) on VDD and 7.66 mV (1.09%) on VSS at
-65.8 mW.
+signoff_pass9, reads 11.33 mV (1.62%) on VDD and 7.62 mV (1.09%) on VSS at
+65.5 mW.
 
 
 Size
 ----
 
-The table gives the cell counts of the synthesized netlist of run pass8 (RTL
-1163b20, ``LANES`` = 2, ASAP7, LVT, slow corner), with the plan's estimates
+The table gives the cell counts of the synthesized netlist of run pass9 (RTL
+5f636a5, ``LANES`` = 2, ASAP7, LVT, slow corner), with the plan's estimates
 beside them. Counts are leaf cells of the netlist by instance name, clock gates
 included, and areas are the cells' outlines in the LEF.
 
@@ -1108,19 +1108,19 @@ loader                               5,000            6,268        912
 working store logic                  3,000            3,677        493
 sweep sequencer                      2,000            2,446        367
 lanes (2)                            16,000           21,381       2,699
-parameter unit                       9,000            47,614       5,886
-pencil unit                          6,000            42,848       5,351
+parameter unit                       9,000            47,600       5,882
+pencil unit                          6,000            43,357       5,401
 egress                               1,000            1,104        223
 top and reset synchronizers                           216          35
 SRAMs                                                 8            2,889
 scan, clock tree, hold and repair    5,000            see below
-total                                50,000           128,301      19,398
+total                                50,000           128,796      19,445
 ===================================  ===============  ===========  ============
 
-Without the SRAMs the netlist has 128,293 cells, the figure that sign-off
-reports. The rebuffering of timing-driven placement leaves 123,177 cells, and
+Without the SRAMs the netlist has 128,788 cells, the figure that sign-off
+reports. The rebuffering of timing-driven placement leaves 123,683 cells, and
 the clock tree, hold repair and the ECO stages bring the routed layout of run
-signoff_pass8 to 128,817 logic cells and 61.7% utilization. The synthesis of commit
+signoff_pass9 to 129,058 logic cells and 61.5% utilization. The synthesis of commit
 59f0f16 gave 122,366 cells at ``LANES`` = 2, 133,731 at ``LANES`` = 3 and
 144,884 at ``LANES`` = 4, so a lane costs about 11,000 cells with its share of
 the sequencer.

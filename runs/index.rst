@@ -39,6 +39,9 @@ run                    commit   stage reached   WNS (ps)    TNS (ps)   hold   ov
 `accuracy`_            1163b20  model           n/a         n/a        n/a    n/a       n/a    pairs 45.6, three or four 294.6 steps
 `pass8`_               1163b20  GDS (ECO 2)     +10.7       0          +3.9   0         0      128,817 cells, 61.7% of the core
 `signoff_pass8`_       1163b20  sign-off        +10.7       0          +3.9   n/a       0      SIGNOFF PASS; XSTATE FAIL on netlist
+`xstate_netlist`_      5f636a5  synthesis       n/a         n/a        n/a    n/a       n/a    XSTATE PASS on the netlist
+`pass9`_               e3ae344  GDS (ECO 2)     +9.7        0          +5.0   0         0      129,058 cells, 61.5% of the core
+`signoff_pass9`_       e3ae344  sign-off        +9.7        0          +2.8   n/a       0      SIGNOFF PASS; own scripts pass
 =====================  =======  ==============  ==========  =========  =====  ========  =====  =====================================
 
 .. _synth_lanes: synth_lanes.rst
@@ -70,3 +73,6 @@ run                    commit   stage reached   WNS (ps)    TNS (ps)   hold   ov
 .. _accuracy: accuracy.rst
 .. _pass8: pass8.rst
 .. _signoff_pass8: signoff_pass8.rst
+.. _xstate_netlist: xstate_netlist.rst
+.. _pass9: pass9.rst
+.. _signoff_pass9: signoff_pass9.rst

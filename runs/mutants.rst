@@ -14,7 +14,9 @@ the compared length exactly) and a register-file address bit of the pencil
 unit (2 by 2 blocks below a split 1 by 1 block). Each was shown once to fail
 a run when the change was made by hand in a copy of the RTL.
 
-The survivors that remain, and why no port shows them:
+The sign-off of run pass9 (commit e3ae344) drew anew over the present RTL and
+caught 27 of 30 (two proved equivalent) and 18 of 20. The survivors that
+remain, and why no port shows them:
 
 ============================================  =============================================================
 mutant                                        reason
@@ -23,6 +25,9 @@ store.sv:72, write data passed while idle     changes only the SRAM data pins wh
 param_unit.sv:403, a bit of the GIVENS side   the pencil unit sends GIVENS operands shifted up by 8 bits, so
                                               that bit is always 0; it needs a proof or an exclusion
 lane.sv:130, drain counter constant           the lane stays busy longer, which only holds its clock gate open
+clear_register.sv:16, the IDLE clear of the   the first word of each half overwrites the sum, so no two-state
+projection sums                               run can tell; the clear is there for the four-state run of the
+                                              synthesized netlist (runs/xstate_netlist.rst)
 loader.sv:143, reset term of a gate enable    the gated beat register has no reset and is read only after a
                                               fresh load; the RTL assertion on the enable catches it, but
                                               the mutant check ignores assertions
