@@ -104,42 +104,66 @@ def form_pencil(columns):
     return matrix
 
 
-# null vectors of K1, K2, K1 + K2 and K1 - K2, the directions at which each orientation's left
-# matrix loses rank (u = +-1, 0, -1/2 and 1/2)
+# null vectors of the left matrix of each orientation, where it loses rank (u = +-1, 0, -1/2, 1/2,
+# -0.705, 0.705, -0.295 and 0.295). The last four are steering vectors at those directions, rounded
+# to multiples of 1/8 and scaled by 8.
 NULL_VECTORS = [
     [0] * 8 + [-1, 1] * 4,
     [1] * 8 + [0] * 8,
     [1, -1, -1, 1] * 2 + [-1, -1, 1, 1] * 2,
     [-1, 1, 1, -1] * 2 + [-1, -1, 1, 1] * 2,
 ]
+OUTER_LOW = [5, 2, -7, 7, -1, -6, 8, -4]
+INNER_LOW = [6, 8, 3, -4, -8, -5, 1, 7]
+OUTER_HIGH = [-6, 8, -3, -4, 8, -5, -1, 7]
+INNER_HIGH = [5, -2, -7, -7, -1, 6, 8, 4]
+NULL_VECTORS += [
+    [-x for x in OUTER_LOW] + OUTER_HIGH,
+    OUTER_LOW + OUTER_HIGH,
+    INNER_LOW + INNER_HIGH,
+    [-x for x in INNER_LOW] + INNER_HIGH,
+]
 
-ORIENTATIONS = 4
+# (exchange, own, other, shift): the left matrix is (own L + other R) >> shift, with L and R the
+# halves after the exchange, and no write where own is 0
+ORIENTATION_FORMS = [
+    (0, 0, 0, 0),
+    (1, 0, 0, 0),
+    (0, 1, 1, 1),
+    (0, 1, -1, 1),
+    (0, 2, 1, 2),
+    (0, 2, -1, 2),
+    (1, 2, 1, 2),
+    (1, 2, -1, 2),
+]
+ORIENTATIONS = len(ORIENTATION_FORMS)
+
+# weight scale of each orientation, for the length of its null vector and the range of its eigenvalues
+WEIGHT_SCALE = [4, 4, 8, 8, 1, 1, 1, 1]
 
 
 def orientation(columns):
     # the orientation whose null vector has the least weight in the signal subspace (the largest
     # magnitude of a column's projection), so that no target lies near the direction at which its
-    # left matrix loses rank. The last two null vectors are twice as long, and their
-    # orientations leave eigenvalues near +-2 with a coarser mantissa, so their weight counts twice.
+    # left matrix loses rank
     weights = []
     for index, vector in enumerate(NULL_VECTORS):
         weight = 0
         for e in columns:
             projection = sum(n * value for n, value in zip(vector, e))
             weight = max(weight, abs(projection))
-        weights.append(weight if index < 2 else weight << 1)
+        weights.append(weight * WEIGHT_SCALE[index])
     return min(range(ORIENTATIONS), key=lambda index: weights[index])
 
 
 def orient(matrix, order, index):
-    # left and right matrices of the pencil: (B1, B2), (B2, B1), ((B1 + B2) / 2, B2), ((B1 - B2) / 2, B2)
-    if index == 1:
-        return [row[order:] + row[:order] for row in matrix]
-    if index >= 2:
-        sign = 1 if index == 2 else -1
+    exchange, own, other, shift = ORIENTATION_FORMS[index]
+    if exchange:
+        matrix = [row[order:] + row[:order] for row in matrix]
+    if own:
         for row in matrix:
             for j in range(order):
-                row[j] = sat(rnd_shift(row[j] + sign * row[order + j], 1), 16)
+                row[j] = sat(rnd_shift(own * row[j] + other * row[order + j], shift), 16)
     return matrix
 
 
@@ -324,11 +348,20 @@ def atan_unit(t):
 
 
 def direction(value, point, index=0):
-    # lambda = tan(pi u / 2) from the pencil's eigenvalue phi = value * 2^-point: phi, 1 / phi,
-    # phi / (2 - phi) or phi / (2 + phi) for the four orientations. The octant reduction gives the
-    # unit arctangent min/max of the magnitudes of numerator and denominator.
+    # lambda = tan(pi u / 2) from the pencil's eigenvalue phi = value * 2^-point, as numerator and
+    # denominator for each orientation. The octant reduction gives the unit arctangent min/max of
+    # their magnitudes.
     one = 1 << point
-    numerator, denominator = [(value, one), (one, value), (value, 2 * one - value), (value, 2 * one + value)][index]
+    numerator, denominator = [
+        (value, one),
+        (one, value),
+        (value, 2 * one - value),
+        (value, 2 * one + value),
+        (2 * value, 4 * one - value),
+        (2 * value, 4 * one + value),
+        (4 * one - value, 2 * value),
+        (4 * one + value, 2 * value),
+    ][index]
     negative = (numerator < 0) != (denominator < 0)
     numerator = abs(numerator)
     denominator = abs(denominator)

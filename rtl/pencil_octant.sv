@@ -2,7 +2,7 @@ module pencil_octant (
   input  logic               clk,
   input  logic signed [26:0] value,
   input  logic [4:0]         point,
-  input  logic [1:0]         orientation,
+  input  logic [2:0]         orientation,
   output logic [23:0]        numerator,
   output logic [23:0]        denominator,
   output logic               swapped,
@@ -10,48 +10,67 @@ module pencil_octant (
 );
 
   // lambda = tan(pi u / 2) as y / x from the eigenvalue phi = value / 2^point of each orientation:
-  // phi / 1, 1 / phi, phi / (2 - phi) and phi / (2 + phi). The smaller magnitude goes over the
-  // larger, both scaled to 24 bits.
+  // phi / 1, 1 / phi, phi / (2 - phi), phi / (2 + phi), 2 phi / (4 - phi), 2 phi / (4 + phi),
+  // (4 - phi) / 2 phi and (4 + phi) / 2 phi. The smaller magnitude goes over the larger, both
+  // scaled to 24 bits.
 
   // the point only changes between detections, so its terms are registered
-  logic signed [27:0] one;
-  logic signed [27:0] two;
+  logic signed [29:0] one;
+  logic signed [29:0] two;
+  logic signed [29:0] four;
 
   always_ff @(posedge clk) begin
-    one <= 28'sd1 <<< point;
-    two <= 28'sd2 <<< point;
+    one <= 30'sd1 <<< point;
+    two <= 30'sd2 <<< point;
+    four <= 30'sd4 <<< point;
   end
 
-  logic signed [27:0] y;
-  logic signed [27:0] x;
+  logic signed [29:0] y;
+  logic signed [29:0] x;
 
   always_comb begin
-    y = 28'(value);
+    y = 30'(value);
     x = one;
     case (orientation)
-      2'd1: begin
+      3'd1: begin
         y = one;
-        x = 28'(value);
+        x = 30'(value);
       end
-      2'd2: x = two - 28'(value);
-      2'd3: x = two + 28'(value);
+      3'd2: x = two - 30'(value);
+      3'd3: x = two + 30'(value);
+      3'd4: begin
+        y = 30'(value) <<< 1;
+        x = four - 30'(value);
+      end
+      3'd5: begin
+        y = 30'(value) <<< 1;
+        x = four + 30'(value);
+      end
+      3'd6: begin
+        y = four - 30'(value);
+        x = 30'(value) <<< 1;
+      end
+      3'd7: begin
+        y = four + 30'(value);
+        x = 30'(value) <<< 1;
+      end
       default: begin
       end
     endcase
   end
 
   // magnitudes registered, comparison and scaling in the next cycle
-  logic [26:0] y_magnitude;
-  logic [26:0] x_magnitude;
+  logic [28:0] y_magnitude;
+  logic [28:0] x_magnitude;
 
   always_ff @(posedge clk) begin
     negative <= (y < 0) != (x < 0);
-    y_magnitude <= 27'(y < 0 ? -y : y);
-    x_magnitude <= 27'(x < 0 ? -x : x);
+    y_magnitude <= 29'(y < 0 ? -y : y);
+    x_magnitude <= 29'(x < 0 ? -x : x);
   end
 
-  logic [26:0] lesser;
-  logic [26:0] greater;
+  logic [28:0] lesser;
+  logic [28:0] greater;
   logic [4:0]  length;
 
   assign swapped = y_magnitude > x_magnitude;
@@ -60,7 +79,7 @@ module pencil_octant (
 
   always_comb begin
     length = 5'd0;
-    for (int i = 0; i < 27; i++) begin
+    for (int i = 0; i < 29; i++) begin
       if (greater[i]) begin
         length = 5'(i + 1);
       end

@@ -197,13 +197,18 @@ module pencil_unit
   logic [3:0] op_slot;
   logic       op_live;
 
-  // orientation of the pencil, from the weight of each column on four null vectors
+  // orientation of the pencil, from the weight of each column on eight null vectors
   logic signed [18:0] sum_ones;
   logic signed [18:0] sum_split;
   logic signed [18:0] sum_alternate;
   logic signed [18:0] sum_pairs;
-  logic [19:0]        weight [4];
-  logic [1:0]         orientation;
+  logic signed [21:0] sum_outer_low;
+  logic signed [21:0] sum_outer_high;
+  logic signed [21:0] sum_inner_low;
+  logic signed [21:0] sum_inner_high;
+  logic [22:0]        weight [8];
+  logic [2:0]         orientation;
+  logic               exchange;
   logic [3:0]         orient_row;
   logic [1:0]         orient_column;
 
@@ -704,19 +709,24 @@ module pencil_unit
       end
 
       ORIENT: begin
-        // left matrix (B1 + B2) / 2 or (B1 - B2) / 2 in place of B1; the other orientations write nothing
+        // left matrix (L + R) / 2, (L - R) / 2, (2 L + R) / 4 or (2 L - R) / 4 in place of L, with L
+        // and R the halves after the exchange; the first two orientations write nothing
         if (tick < 8'd15 * 8'(order)) begin
           rf_a_address = {orient_row, 1'b0, orient_column};
           rf_b_address = {orient_row, 3'(order) + 3'(orient_column)};
+          if (exchange) begin
+            rf_a_address = {orient_row, 3'(order) + 3'(orient_column)};
+            rf_b_address = {orient_row, 1'b0, orient_column};
+          end
           op_valid = 1'b1;
           op_kind = KIND_SHORT;
-          op_write = orientation[1];
-          op_shift = 5'd1;
-          op_m1 = 18'sd1;
+          op_write = orientation >= 3'd2;
+          op_shift = orientation[2] ? 5'd2 : 5'd1;
+          op_m1 = orientation[2] ? 18'sd2 : 18'sd1;
           x_source = SOURCE_A;
-          op_m2 = orientation == 2'd3 ? -18'sd1 : 18'sd1;
+          op_m2 = orientation[0] ? -18'sd1 : 18'sd1;
           y_source = SOURCE_B;
-          op_address = {orient_row, 1'b0, orient_column};
+          op_address = rf_a_address;
         end
       end
 
@@ -1025,8 +1035,7 @@ module pencil_unit
       end
     endcase
 
-    // the second orientation solves B2 psi = B1, with the column halves exchanged
-    if (orientation == 2'd1 && (state == LEAST || state == BACK)) begin
+    if (exchange && (state == LEAST || state == BACK)) begin
       rf_a_address = exchanged(rf_a_address, order);
       rf_b_address = exchanged(rf_b_address, order);
       op_address = exchanged(op_address, order);
@@ -1174,7 +1183,7 @@ module pencil_unit
         end
       endcase
     end
-    pivot = orientation == 2'd1 ? exchanged_diagonal[back_row] : rf[9*back_row];
+    pivot = exchange ? exchanged_diagonal[back_row] : rf[9*back_row];
   end
   logic [47:0] dot_magnitude;
 
@@ -1492,49 +1501,149 @@ module pencil_unit
     .q      (sum_pairs)
   );
 
+  // The last four null vectors are steering vectors rounded to multiples of 1/8 and scaled by 8. Their
+  // word products are registered, so their sums are added one slot after the others.
+  function automatic logic signed [4:0] outer_coefficient(input logic [1:0] part, input int row);
+    logic signed [4:0] table_row [4][4];
+    table_row[0] = '{5'sd5, 5'sd2, -5'sd7, 5'sd7};
+    table_row[1] = '{-5'sd1, -5'sd6, 5'sd8, -5'sd4};
+    table_row[2] = '{-5'sd6, 5'sd8, -5'sd3, -5'sd4};
+    table_row[3] = '{5'sd8, -5'sd5, -5'sd1, 5'sd7};
+    outer_coefficient = table_row[part][row];
+  endfunction
+
+  function automatic logic signed [4:0] inner_coefficient(input logic [1:0] part, input int row);
+    logic signed [4:0] table_row [4][4];
+    table_row[0] = '{5'sd6, 5'sd8, 5'sd3, -5'sd4};
+    table_row[1] = '{-5'sd8, -5'sd5, 5'sd1, 5'sd7};
+    table_row[2] = '{5'sd5, -5'sd2, -5'sd7, -5'sd7};
+    table_row[3] = '{-5'sd1, 5'sd6, 5'sd8, 5'sd4};
+    inner_coefficient = table_row[part][row];
+  endfunction
+
+  logic signed [20:0] word_outer;
+  logic signed [20:0] word_inner;
+
+  always_ff @(posedge gclk) begin
+    word_outer <= 21'(element[1] * outer_coefficient(read_part, 0))
+                + 21'(element[2] * outer_coefficient(read_part, 1))
+                + 21'(element[3] * outer_coefficient(read_part, 2))
+                + 21'(element[4] * outer_coefficient(read_part, 3));
+    word_inner <= 21'(element[1] * inner_coefficient(read_part, 0))
+                + 21'(element[2] * inner_coefficient(read_part, 1))
+                + 21'(element[3] * inner_coefficient(read_part, 2))
+                + 21'(element[4] * inner_coefficient(read_part, 3));
+  end
+
+  logic late_lower_add;
+  logic late_upper_add;
+
+  assign late_lower_add = op_live && op_slot == 4'd1 && !read_part[1];
+  assign late_upper_add = op_live && op_slot == 4'd1 && read_part[1];
+
+  clear_register #(.WIDTH(22)) u_sum_outer_low (
+    .clk    (gclk),
+    .clear  (sums_clear),
+    .enable (late_lower_add),
+    .d      ((word_first ? 22'sd0 : sum_outer_low) + 22'(word_outer)),
+    .q      (sum_outer_low)
+  );
+
+  clear_register #(.WIDTH(22)) u_sum_outer_high (
+    .clk    (gclk),
+    .clear  (sums_clear),
+    .enable (late_upper_add),
+    .d      ((word_first ? 22'sd0 : sum_outer_high) + 22'(word_outer)),
+    .q      (sum_outer_high)
+  );
+
+  clear_register #(.WIDTH(22)) u_sum_inner_low (
+    .clk    (gclk),
+    .clear  (sums_clear),
+    .enable (late_lower_add),
+    .d      ((word_first ? 22'sd0 : sum_inner_low) + 22'(word_inner)),
+    .q      (sum_inner_low)
+  );
+
+  clear_register #(.WIDTH(22)) u_sum_inner_high (
+    .clk    (gclk),
+    .clear  (sums_clear),
+    .enable (late_upper_add),
+    .d      ((word_first ? 22'sd0 : sum_inner_high) + 22'(word_inner)),
+    .q      (sum_inner_high)
+  );
+
   // after a column's last word, each weight keeps the larger of itself and its projection's magnitude
-  logic signed [19:0] projection [4];
-  logic [19:0]        magnitude [4];
+  logic signed [22:0] projection [8];
+  logic [22:0]        magnitude [8];
   logic               column_done;
+  logic               late_column_done;
 
   assign column_done = op_live && read_part == 2'd3 && op_slot == 4'd1;
+  assign late_column_done = op_live && read_part == 2'd3 && op_slot == 4'd2;
 
   always_comb begin
-    projection[0] = 20'(sum_alternate);
-    projection[1] = 20'(sum_ones);
-    projection[2] = 20'(sum_pairs) + 20'(sum_split);
-    projection[3] = 20'(sum_pairs) - 20'(sum_split);
-    for (int i = 0; i < 4; i++) begin
-      magnitude[i] = projection[i] < 0 ? 20'(-projection[i]) : 20'(projection[i]);
+    projection[0] = 23'(sum_alternate);
+    projection[1] = 23'(sum_ones);
+    projection[2] = 23'(sum_pairs) + 23'(sum_split);
+    projection[3] = 23'(sum_pairs) - 23'(sum_split);
+    projection[4] = 23'(sum_outer_high) - 23'(sum_outer_low);
+    projection[5] = 23'(sum_outer_high) + 23'(sum_outer_low);
+    projection[6] = 23'(sum_inner_high) + 23'(sum_inner_low);
+    projection[7] = 23'(sum_inner_high) - 23'(sum_inner_low);
+    for (int i = 0; i < 8; i++) begin
+      magnitude[i] = projection[i] < 0 ? 23'(-projection[i]) : 23'(projection[i]);
     end
   end
 
-  // the weights on K1 + K2 and K1 - K2 count twice (their vectors are twice as long, and their
-  // eigenvalues near +-2 keep a coarser mantissa), and ties keep the lower orientation
-  logic [20:0] scaled [4];
-  logic [1:0]  lightest;
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      scaled[i] = i < 2 ? 21'(weight[i]) : {weight[i], 1'b0};
-    end
-    lightest = 2'd0;
-    for (int i = 1; i < 4; i++) begin
-      if (scaled[i] < scaled[lightest]) begin
-        lightest = 2'(i);
-      end
-    end
-  end
-
-  for (genvar i = 0; i < 4; i++) begin : gen_weight
-    clear_register #(.WIDTH(20)) u_weight (
+  for (genvar i = 0; i < 8; i++) begin : gen_weight
+    clear_register #(.WIDTH(23)) u_weight (
       .clk    (gclk),
       .clear  (state != READ && state != ORIENT),
-      .enable (column_done && magnitude[i] > weight[i]),
+      .enable ((i < 4 ? column_done : late_column_done) && magnitude[i] > weight[i]),
       .d      (magnitude[i]),
       .q      (weight[i])
     );
   end
+
+  // The weights of the first four orientations count 4, 4, 8 and 8 times, for their shorter null
+  // vectors and narrower eigenvalue ranges. The least is found over two registered stages, with
+  // ties kept by the lower orientation.
+  logic [25:0] scaled [8];
+  logic [25:0] pair_weight [4];
+  logic [2:0]  pair_index [4];
+  logic [25:0] half_weight [2];
+  logic [2:0]  half_index [2];
+  logic [2:0]  lightest;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      scaled[i] = i < 2 ? {1'b0, weight[i], 2'b00} : i < 4 ? {weight[i], 3'b000} : 26'(weight[i]);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (scaled[2*k+1] < scaled[2*k]) begin
+        pair_weight[k] <= scaled[2*k+1];
+        pair_index[k] <= 3'(2*k + 1);
+      end else begin
+        pair_weight[k] <= scaled[2*k];
+        pair_index[k] <= 3'(2*k);
+      end
+    end
+    for (int k = 0; k < 2; k++) begin
+      if (pair_weight[2*k+1] < pair_weight[2*k]) begin
+        half_weight[k] <= pair_weight[2*k+1];
+        half_index[k] <= pair_index[2*k+1];
+      end else begin
+        half_weight[k] <= pair_weight[2*k];
+        half_index[k] <= pair_index[2*k];
+      end
+    end
+  end
+
+  assign lightest = half_weight[1] < half_weight[0] ? half_index[1] : half_index[0];
 
   always_ff @(posedge gclk) begin
     if (state == IDLE) begin
@@ -1543,6 +1652,9 @@ module pencil_unit
       orientation <= lightest;
     end
   end
+
+  // the second, seventh and eighth orientations solve with the column halves exchanged
+  assign exchange = orientation == 3'd1 || orientation[2:1] == 2'b11;
 
   // orientation pass, row by row
   always_ff @(posedge gclk) begin

@@ -118,16 +118,37 @@ def reference(alpha, v, tau):
     columns = [c for _, c in pencil.rank(alpha)[:order]]
     e = np.asarray(v, dtype=float)[:, columns] / 16384
     index = orientation(e)
-    left, right = [(K1, K2), (K2, K1), ((K1 + K2) / 2, K2), ((K1 - K2) / 2, K2)][index]
+    left, right = pencil_pair(index)
     psi = np.linalg.lstsq(left @ e, right @ e, rcond=None)[0]
     return reference_from_psi(psi, index)
 
 
+def pencil_pair(index):
+    exchange, own, other, shift = pencil.ORIENTATION_FORMS[index]
+    left, right = (K2, K1) if exchange else (K1, K2)
+    if own:
+        left = (own * left + other * right) / (1 << shift)
+    return left, right
+
+
 def orientation(e):
-    # the specification's choice of pencil: the least weight of E on the null vectors of K1, K2,
-    # K1 + K2 and K1 - K2, the last two counted twice
-    weights = [np.max(np.abs(vector @ e)) * (1 if index < 2 else 2) for index, vector in enumerate(NULL_VECTORS)]
+    # the specification's choice of pencil: the least scaled weight of E on the null vectors
+    weights = [np.max(np.abs(vector @ e)) * pencil.WEIGHT_SCALE[index] for index, vector in enumerate(NULL_VECTORS)]
     return int(np.argmin(weights))
+
+
+def tangent(phi, index):
+    # lambda = tan(pi u / 2) as numerator and denominator, from an eigenvalue phi of the oriented pencil
+    return [
+        (phi, 1.0),
+        (1.0, phi),
+        (phi, 2 - phi),
+        (phi, 2 + phi),
+        (2 * phi, 4 - phi),
+        (2 * phi, 4 + phi),
+        (4 - phi, 2 * phi),
+        (4 + phi, 2 * phi),
+    ][index]
 
 
 def reference_from_psi(psi, index=0):
@@ -135,7 +156,7 @@ def reference_from_psi(psi, index=0):
     result = []
     for phi in np.linalg.eigvals(psi):
         status = pencil.STATUS_MERGED if abs(phi.imag) > 1e-9 else pencil.STATUS_VALID
-        numerator, denominator = [(phi.real, 1.0), (1.0, phi.real), (phi.real, 2 - phi.real), (phi.real, 2 + phi.real)][index]
+        numerator, denominator = tangent(phi.real, index)
         u = 1.0 if denominator == 0 else 2 / np.pi * np.arctan(numerator / denominator)
         result.append((u, status))
     return sorted(result)

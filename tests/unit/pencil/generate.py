@@ -81,6 +81,13 @@ def build_cases():
             targets = [(u, rng.uniform(0.4, 1.0) * np.exp(2j * np.pi * rng.random())) for u in us]
             result.append(("endfire with %d d=%d" % (sign, len(us)), from_record(targets, tau=0x10, snr_db=35)))
 
+    # one target near each direction where one of the first four orientations loses rank
+    for offset in [0.0, 0.002, 0.005, 0.01, 0.02, 0.03]:
+        for index in range(2):
+            us = [(base + rng.uniform(-offset, offset) + 1) % 2 - 1 for base in (1.0, 0.5, 0.0, -0.5)]
+            targets = [(u, np.exp(2j * np.pi * rng.random())) for u in us]
+            result.append(("four near null directions", from_record(targets, snr_db=40)))
+
     zero = dict(alpha=[0] * 16, v=np.zeros((16, 16), dtype=np.int64), tau=0x20, exponent=0)
     result.append(("order zero", zero))
     for tau in [0x00, 0x01, 0x80, 0xFF]:
@@ -137,9 +144,15 @@ def main():
 
     all_cases = build_cases()
     words = []
+    taken = {}
     for index, (name, case) in enumerate(all_cases):
         backpressure = index % 17 == 5
         record, _ = vector_words(case, 0x1000 + index, backpressure)
+        if not case.get("malformed") and max(case["alpha"]) > 0:
+            output = pencil.pencil(case["alpha"], case["v"], case["tau"], 0, 1, 0)
+            if output["order"] > 0:
+                key = (output["order"], output["solved"]["orientation"])
+                taken[key] = taken.get(key, 0) + 1
         if arguments.corrupt and index == 3:
             record[81] ^= 1 << 27
         words += record
@@ -151,6 +164,9 @@ def main():
         for index, (name, _) in enumerate(all_cases):
             handle.write("%d %s\n" % (index, name))
     print("cases", len(all_cases))
+    for order in range(1, pencil.MAX_ORDER + 1):
+        counts = [taken.get((order, index), 0) for index in range(pencil.ORIENTATIONS)]
+        print("order %d, cases in orientations 0 to %d: %s" % (order, pencil.ORIENTATIONS - 1, " ".join(map(str, counts))))
 
 
 if __name__ == "__main__":
