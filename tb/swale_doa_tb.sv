@@ -43,7 +43,7 @@ module swale_doa_tb;
   localparam int SEG_FIRST = 12;
   localparam int SEG_FIRST_NEXT = 13;
   localparam int SEG_ANGLES = 14;
-  localparam int SEG_ENDFIRE = 15;
+  localparam int SEG_DIRECTIONS = 15;
   localparam int SEGMENTS = 16;
 
   // packets of the trap segment, whose later beats parse as record headers or a configuration
@@ -99,7 +99,7 @@ module swale_doa_tb;
   logic [96:0] report_memory [REPORT_CAPACITY];
   logic [111:0] segment_memory [SEGMENT_CAPACITY];
 
-  // one line per record of the endfire segment, {u3, u2, u1, u0, bound, count, tag}, with the true
+  // one line per record of the directions segment, {u3, u2, u1, u0, bound, count, tag}, with the true
   // directions in Q1.15 and the bound in Q1.15 steps
   logic [103:0] direction_memory [DIRECTION_CAPACITY];
 
@@ -332,7 +332,7 @@ module swale_doa_tb;
     int nearest = 0;
     int distance = 1 << 16;
 
-    if (direction_record >= detection_count(SEG_ENDFIRE)) begin
+    if (direction_record >= detection_count(SEG_DIRECTIONS)) begin
       fail($sformatf("no true directions for report %s", describe(last, data)));
       return;
     end
@@ -346,7 +346,10 @@ module swale_doa_tb;
       fail($sformatf("tag %04h: true directions are for tag %04h", data[15:0], entry[15:0]));
       return;
     end
+    // every record of the segment holds targets that the specification requires to be resolved
     if (data[26:24] != STATUS_VALID) begin
+      fail($sformatf("tag %04h: status %0d where the %0d targets must give VALID reports", data[15:0], data[26:24],
+                     count));
       return;
     end
 
@@ -755,15 +758,15 @@ module swale_doa_tb;
     wait_reports();
   endtask
 
-  task automatic run_endfire();
+  task automatic run_directions();
     direction_check = 1'b1;
-    run_checked(SEG_ENDFIRE);
+    run_checked(SEG_DIRECTIONS);
     direction_check = 1'b0;
-    $display("run endfire: %0d VALID reports of %0d detections checked against the true directions",
+    $display("run directions: %0d VALID reports of %0d detections checked against the true directions",
              directions_checked, direction_record);
-    if (direction_record != detection_count(SEG_ENDFIRE) || directions_checked == 0) begin
+    if (direction_record != detection_count(SEG_DIRECTIONS) || directions_checked == 0) begin
       fail($sformatf("%0d of %0d detections and %0d reports reached the direction check", direction_record,
-                     detection_count(SEG_ENDFIRE), directions_checked));
+                     detection_count(SEG_DIRECTIONS), directions_checked));
     end
   endtask
 
@@ -1076,7 +1079,7 @@ module swale_doa_tb;
       "cases": begin
         run_checked(SEG_CASES);
         run_checked(SEG_ANGLES);
-        run_endfire();
+        run_directions();
       end
       "configuration": run_checked(SEG_CONFIGURATION);
       "malformed": run_checked(SEG_MALFORMED);

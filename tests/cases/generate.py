@@ -168,8 +168,8 @@ def direction_errors(reports, directions):
     return errors
 
 
-def k1_pencil(samples, tau, cap, lanes):
-    # the pencil solved with K1 E_s as its left matrix whatever the subspace
+def oriented_pencil(samples, tau, cap, lanes, choices):
+    # the pencil solved in the least weighted of the first `choices` orientations only
     matrix, exponent = loader.transform(samples)
     rotation = jacobi.rotate(matrix, cap, lanes)
     alpha = [int(value) for value in rotation["alpha"]]
@@ -178,8 +178,12 @@ def k1_pencil(samples, tau, cap, lanes):
         return []
     v_rows = rotation["columns"][52:68, :]
     columns = [[int(v_rows[row][column]) for row in range(16)] for _, column in pencil.rank(alpha)[:order]]
-    psi = pencil.back_substitute(pencil.least_squares(pencil.form_pencil(columns), order), order)
-    return [(u & 0xFFFF, status) for u, status, _, _ in pencil.solve_from_psi(psi, 0)["targets"]]
+    weights = [max(abs(sum(n * value for n, value in zip(pencil.NULL_VECTORS[index], e))) for e in columns)
+               * pencil.WEIGHT_SCALE[index] for index in range(choices)]
+    index = min(range(choices), key=lambda index: weights[index])
+    matrix = pencil.least_squares(pencil.orient(pencil.form_pencil(columns), order, index), order)
+    psi = pencil.back_substitute(matrix, order)
+    return [(u & 0xFFFF, status) for u, status, _, _ in pencil.solve_from_psi(psi, index)["targets"]]
 
 
 # segments
@@ -222,7 +226,7 @@ def build(lanes):
         problems.append("no close pair gives a merged report")
 
     unresolved = []
-    for attempt in range(120):
+    for attempt in range(600):
         directions = [[0.10, 0.12, 0.14], [-0.05, 0.0, 0.05, 0.10]][attempt % 2]
         samples = targets(directions, [6000.0] * len(directions), snr_noise(6000.0, 10.0 + 5.0 * (attempt % 2)))
         if STATUS_UNRESOLVED in statuses(samples, 1):
@@ -270,7 +274,16 @@ def build(lanes):
         record(order[3]),
     ], timed=True))
 
-    segments.append(Segment("stream", [record(noise_samples(4000.0)) for _ in range(4)], timed=True))
+    # noise records that run to the six-sweep cap at the default configuration
+    stream = []
+    for attempt in range(40):
+        samples = noise_samples(4000.0)
+        if first_sweeps(samples) == 6:
+            stream.append(record(samples))
+            if len(stream) == 4:
+                break
+    notes.append(f"stream: {len(stream)} noise records at the six-sweep cap in {attempt + 1} records")
+    segments.append(Segment("stream", stream, timed=True))
 
     cases = [config(0x20, 2)]
     cases += [record(single[u]) for u in single]
@@ -347,7 +360,9 @@ def build(lanes):
     # the adder of the K1 + K2 and K1 - K2 orientations in one record and taken as 1 in another
     def octant_terms(value, point, index):
         one = 1 << point
-        return [(value, one), (one, value), (value, 2 * one - value), (value, 2 * one + value)][index]
+        return [(value, one), (one, value), (value, 2 * one - value), (value, 2 * one + value),
+                (2 * value, 4 * one - value), (2 * value, 4 * one + value),
+                (4 * one - value, 2 * value), (4 * one + value, 2 * value)][index]
 
     equal_length = []
     kinds = set()
@@ -403,7 +418,7 @@ def build(lanes):
              ([-0.999], [20000.0], [0.4]),
              ([1.0], [20000.0], [0.4])]
     for index, (directions, amplitudes, phases) in enumerate(exact):
-        endfire_records.append((0x1234 + index, directions, tones(directions, amplitudes, phases)))
+        endfire_records.append((0x1240 + index, directions, tones(directions, amplitudes, phases)))
 
     for u, phase, noise_rms in [(1.0, 0.0, 1.0), (1.0, 1.6, 4.0), (1.0, 3.1, 7.0), (1.0, 4.7, 10.0),
                                 (-1.0, 0.8, 2.0), (-1.0, 2.4, 5.0), (-1.0, 3.9, 8.0), (-1.0, 5.5, 10.0)]:
@@ -411,17 +426,30 @@ def build(lanes):
     for u in (0.998, -0.998, 0.9995, -0.9995):
         endfire_records.append((new_tag(), [u], tones([u], [16000.0], [rng.uniform(0.0, 2.0 * np.pi)], 3.0)))
 
-    # the four-target sets keep clear of 0 and +-1/2, where the other orientations lose rank
-    spread = [[0.9985, 0.0], [-0.998, 0.0], [0.9995, -0.5], [-0.999, 0.6], [1.0, 0.6], [-0.9975, -0.5],
-              [0.998, 0.0, -0.5], [-0.9995, 0.0, 0.5], [0.999, -0.6, -0.1, 0.4], [-0.999, -0.4, 0.1, 0.6]]
-    for directions in spread:
+    mixed = [[0.9985, 0.0], [-0.998, 0.0], [0.9995, -0.5], [-0.999, 0.6], [1.0, 0.6], [-0.9975, -0.5],
+             [0.998, 0.0, -0.5], [-0.9995, 0.0, 0.5]]
+    for directions in mixed:
         amplitudes = [8000.0] * 2 if len(directions) == 2 else [7000.0] * len(directions)
         phases = rng.uniform(0.0, 2.0 * np.pi, len(directions))
         endfire_records.append((new_tag(), directions, tones(directions, amplitudes, phases, 3.0)))
 
-    endfire = [config(0x20, 2)] + [record(samples, tag) for tag, _, samples in endfire_records]
-    truths = [(tag, directions) for tag, directions, _ in endfire_records]
-    segments.append(Segment("endfire", endfire, directions=truths))
+    # One target near each of u = +-1, 0, -1/2 and 1/2, exact, then within 0.002 to 0.03 with noise of
+    # 3 and 2 LSB rms. These take a cap of three sweeps, because two leave the subspace of four
+    # targets up to 460 steps from the true directions in every orientation.
+    null_records = [(0x1234, [0.999, 0.5, 0.0, -0.5], tones([0.999, 0.5, 0.0, -0.5], [7000.0] * 4, [1.9, 0.5, 3.8, 0.2]))]
+    for directions in ([0.999, 0.5, 0.002, -0.498], [-0.999, 0.503, -0.004, -0.5]):
+        phases = rng.uniform(0.0, 2.0 * np.pi, 4)
+        null_records.append((new_tag(), directions, tones(directions, [7000.0] * 4, phases, 3.0)))
+    for offset in (0.002, 0.002, 0.005, 0.005, 0.01, 0.01, 0.02, 0.02, 0.03, 0.03):
+        directions = [1.0 - rng.uniform(0.0, offset) if rng.random() < 0.5 else -1.0 + rng.uniform(0.0, offset)]
+        directions += [base + rng.uniform(-offset, offset) for base in (0.5, 0.0, -0.5)]
+        phases = rng.uniform(0.0, 2.0 * np.pi, 4)
+        null_records.append((new_tag(), directions, tones(directions, [7000.0] * 4, phases, 2.0 * math.sqrt(2.0))))
+
+    records = [config(0x20, 2)] + [record(samples, tag) for tag, _, samples in endfire_records]
+    records += [config(0x20, 3)] + [record(samples, tag) for tag, _, samples in null_records]
+    truths = [(tag, directions) for tag, directions, _ in endfire_records + null_records]
+    segments.append(Segment("directions", records, directions=truths))
 
     for segment in segments:
         if not segment.model:
@@ -449,29 +477,36 @@ def build(lanes):
     elif any(signed(field(b, 59, 5), 5) - signed(field(a, 59, 5), 5) != 3 for a, b in zip(first, second)):
         problems.append("factor-8 pair: exponents do not differ by 3")
 
-    # every endfire detection must resolve its targets within the bound, and the four exact records
-    # must miss it when K1 E_s is always the left matrix, so that the segment tells the two apart
-    endfire_segment = segments[-1]
+    # every detection of the directions segment must resolve its targets within the bound. The four
+    # exact endfire records must miss it when K1 E_s is always the left matrix, and the exact record
+    # near the four null directions when only the first four orientations are taken, so that the
+    # segment tells the designs apart.
+    directions_segment = segments[-1]
     largest = {}
-    for (tag, directions), detection in zip(endfire_segment.directions, endfire_segment.detections):
+    for (tag, directions), detection in zip(directions_segment.directions, directions_segment.detections):
         count = len(directions)
         reports = [(field(data, 27, 16), field(data, 24, 3)) for data, _ in detection["reports"]]
         errors = direction_errors(reports, directions)
-        if detection["tag"] != tag or len(errors) != count:
-            problems.append(f"endfire {tag:04x}: {len(errors)} VALID reports of {len(reports)} for {count} targets")
+        if detection["tag"] != tag or len(errors) != count or len(reports) != count:
+            problems.append(f"directions {tag:04x}: {len(errors)} VALID reports of {len(reports)} for {count} targets")
             continue
         worst = max(distance for _, distance in errors)
         largest[count] = max(largest.get(count, 0), worst)
         if worst > DIRECTION_BOUNDS[count]:
-            problems.append(f"endfire {tag:04x}: u {errors} against {directions}, bound {DIRECTION_BOUNDS[count]}")
+            problems.append(f"directions {tag:04x}: u {errors} against {directions}, bound {DIRECTION_BOUNDS[count]}")
     worst_text = ", ".join(f"{count}: {largest.get(count)} of {DIRECTION_BOUNDS[count]}" for count in sorted(largest))
-    notes.append(f"endfire: largest distance to the true direction by target count {worst_text}")
+    notes.append(f"directions: largest distance to the true direction by target count {worst_text}")
 
     for tag, directions, samples in endfire_records[:len(exact)]:
-        errors = direction_errors(k1_pencil(samples, 0x20, 2, lanes), directions)
+        errors = direction_errors(oriented_pencil(samples, 0x20, 2, lanes, 1), directions)
         notes.append(f"endfire {tag:04x} with K1 E_s on the left: u and distance {errors}")
         if all(distance <= DIRECTION_BOUNDS[len(directions)] for _, distance in errors):
             problems.append(f"endfire {tag:04x}: within the bound with K1 E_s on the left")
+    for tag, directions, samples in null_records[:1]:
+        errors = direction_errors(oriented_pencil(samples, 0x20, 3, lanes, 4), directions)
+        notes.append(f"null directions {tag:04x} in the first four orientations: u and distance {errors}")
+        if all(distance <= DIRECTION_BOUNDS[len(directions)] for _, distance in errors):
+            problems.append(f"null directions {tag:04x}: within the bound in the first four orientations")
 
     orders = {field(data, 18, 3) for data, _ in cases_segment.reports}
     if orders != {0, 1, 2, 3, 4}:

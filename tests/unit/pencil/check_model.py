@@ -12,7 +12,7 @@ from tests.unit.pencil.cases import pencil  # noqa: E402
 LSB = 1 / 32768
 STATUS = {0: "VALID", 1: "MERGED", 2: "UNRESOLVED", 3: "ORDER_ZERO", 4: "MALFORMED"}
 
-# bounds of |u - u_float| in Q1.15 steps, by number of targets; a single target in orientation 2 or 3
+# bounds of |u - u_float| in Q1.15 steps, by number of targets; a single target in orientations 2 to 7
 # has the wider bound
 BOUND_SINGLE = 5
 BOUND_SINGLE_SUM = 12
@@ -163,11 +163,11 @@ def endfire_targets():
     rng = np.random.default_rng(12)
     print("Random records of 1 to 4 targets, one at 0.9975 <= |u| <= 1, the others |u| < 0.99 and")
     print("0.15 apart, for order 2 one of them |u| < 0.02, SNR 20 to 40 dB, threshold 0x04; records")
-    print("in each orientation 0 to 3")
+    print("in each orientation 0 to 7")
     print()
-    print("=====  =======  ============  ==========  ======  ======  ======  ==========")
-    print("order  records  orientation   all VALID   p50     max     bound   over bound")
-    print("=====  =======  ============  ==========  ======  ======  ======  ==========")
+    print("=====  =======  ====================  ==========  ======  ======  ======  ==========")
+    print("order  records  orientation           all VALID   p50     max     bound   over bound")
+    print("=====  =======  ====================  ==========  ======  ======  ======  ==========")
     for order in [1, 2, 3, 4]:
         errors = []
         over = 0
@@ -199,10 +199,51 @@ def endfire_targets():
         errors = np.array(errors)
         bound = "%d/%d" % (BOUND_SINGLE, BOUND_SINGLE_SUM) if order == 1 else BOUND_PAIR if order == 2 else BOUND_MULTIPLE
         failures += over
-        print("%5d  %7d  %-12s  %10d  %6.1f  %6.1f  %6s  %10d" % (
+        print("%5d  %7d  %-20s  %10d  %6.1f  %6.1f  %6s  %10d" % (
             order, total, "/".join(str(count) for count in oriented), len(errors), np.percentile(errors, 50),
             errors.max(), bound, over))
-    print("=====  =======  ============  ==========  ======  ======  ======  ==========")
+    print("=====  =======  ====================  ==========  ======  ======  ======  ==========")
+    print()
+
+
+def null_directions():
+    global failures
+    rng = np.random.default_rng(13)
+    print("Four targets of equal amplitude, one within the given offset of each of u = +-1, 0, -1/2 and")
+    print("1/2, random phases, noise of 2 LSB rms in I and Q at an amplitude of 7,000, threshold 0x20,")
+    print("300 records for each offset")
+    print()
+    print("======  =======  ====================  ==========  ======  ======  ======  ==========")
+    print("offset  records  orientation           all VALID   p50     max     bound   over bound")
+    print("======  =======  ====================  ==========  ======  ======  ======  ==========")
+    n = np.arange(40)
+    for offset in [0.0, 0.002, 0.005, 0.01, 0.02, 0.03]:
+        errors = []
+        total = 0
+        oriented = [0] * pencil.ORIENTATIONS
+        for _ in range(300):
+            us = [(base + rng.uniform(-offset, offset) + 1) % 2 - 1 for base in (1.0, 0.5, 0.0, -0.5)]
+            values = sum(7000 * np.exp(1j * (np.pi * u * n + rng.uniform(0, 2 * np.pi))) for u in us)
+            values = values + 2 * (rng.standard_normal(40) + 1j * rng.standard_normal(40))
+            samples = np.floor(values.real + 0.5) + 1j * np.floor(values.imag + 0.5)
+            scaled, _ = cases.transform(samples)
+            alpha, v = cases.float_svd(scaled)
+            result = pencil.pencil(alpha, v, 0x20, 0, 1, 0)
+            reports = [cases.decode(data) for data, _ in result["reports"]]
+            if len(reports) != 4:
+                continue
+            total += 1
+            oriented[result["solved"]["orientation"]] += 1
+            reference = cases.reference(alpha, v, 0x20)
+            if all(r["status"] == 0 for r in reports) and all(s == 0 for _, s in reference):
+                errors.append(steps([r["u"] * LSB for r in reports], [u for u, _ in reference]))
+        errors = np.array(errors)
+        over = int(np.sum(errors > BOUND_MULTIPLE))
+        failures += over + total - len(errors)
+        print("%6.3f  %7d  %-20s  %10d  %6.1f  %6.1f  %6d  %10d" % (
+            offset, total, "/".join(str(count) for count in oriented), len(errors), np.percentile(errors, 50),
+            errors.max(), BOUND_MULTIPLE, over))
+    print("======  =======  ====================  ==========  ======  ======  ======  ==========")
     print()
 
 
@@ -225,6 +266,7 @@ def main():
     matrices()
     multiple_targets()
     endfire_targets()
+    null_directions()
     cycles()
     print("PASS" if failures == 0 else "FAIL (%d over bound)" % failures)
     return 0 if failures == 0 else 1
