@@ -106,17 +106,17 @@ def form_pencil(columns):
 
 # null vectors of the left matrix of each orientation, where it loses rank (u = +-1, 0, -1/2, 1/2,
 # -0.705, 0.705, -0.295 and 0.295). The last four are steering vectors at those directions, rounded
-# to multiples of 1/8 and scaled by 8.
+# to multiples of 1/2 and scaled by 2.
 NULL_VECTORS = [
     [0] * 8 + [-1, 1] * 4,
     [1] * 8 + [0] * 8,
     [1, -1, -1, 1] * 2 + [-1, -1, 1, 1] * 2,
     [-1, 1, 1, -1] * 2 + [-1, -1, 1, 1] * 2,
 ]
-OUTER_LOW = [5, 2, -7, 7, -1, -6, 8, -4]
-INNER_LOW = [6, 8, 3, -4, -8, -5, 1, 7]
-OUTER_HIGH = [-6, 8, -3, -4, 8, -5, -1, 7]
-INNER_HIGH = [5, -2, -7, -7, -1, 6, 8, 4]
+OUTER_LOW = [1, 1, -2, 2, 0, -1, 2, -1]
+INNER_LOW = [2, 2, 1, -1, -2, -1, 0, 2]
+OUTER_HIGH = [-2, 2, -1, -1, 2, -1, 0, 2]
+INNER_HIGH = [1, -1, -2, -2, 0, 1, 2, 1]
 NULL_VECTORS += [
     [-x for x in OUTER_LOW] + OUTER_HIGH,
     OUTER_LOW + OUTER_HIGH,
@@ -139,7 +139,7 @@ ORIENTATION_FORMS = [
 ORIENTATIONS = len(ORIENTATION_FORMS)
 
 # weight scale of each orientation, for the length of its null vector and the range of its eigenvalues
-WEIGHT_SCALE = [4, 4, 8, 8, 1, 1, 1, 1]
+WEIGHT_SCALE = [1, 1, 2, 2, 1, 1, 1, 1]
 
 
 def orientation(columns):

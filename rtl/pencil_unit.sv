@@ -202,11 +202,11 @@ module pencil_unit
   logic signed [18:0] sum_split;
   logic signed [18:0] sum_alternate;
   logic signed [18:0] sum_pairs;
-  logic signed [21:0] sum_outer_low;
-  logic signed [21:0] sum_outer_high;
-  logic signed [21:0] sum_inner_low;
-  logic signed [21:0] sum_inner_high;
-  logic [22:0]        weight [8];
+  logic signed [20:0] sum_outer_low;
+  logic signed [20:0] sum_outer_high;
+  logic signed [20:0] sum_inner_low;
+  logic signed [20:0] sum_inner_high;
+  logic [20:0]        weight [8];
   logic [2:0]         orientation;
   logic               exchange;
   logic [3:0]         orient_row;
@@ -1501,38 +1501,38 @@ module pencil_unit
     .q      (sum_pairs)
   );
 
-  // The last four null vectors are steering vectors rounded to multiples of 1/8 and scaled by 8. Their
-  // word products are registered, so their sums are added one slot after the others.
-  function automatic logic signed [4:0] outer_coefficient(input logic [1:0] part, input int row);
-    logic signed [4:0] table_row [4][4];
-    table_row[0] = '{5'sd5, 5'sd2, -5'sd7, 5'sd7};
-    table_row[1] = '{-5'sd1, -5'sd6, 5'sd8, -5'sd4};
-    table_row[2] = '{-5'sd6, 5'sd8, -5'sd3, -5'sd4};
-    table_row[3] = '{5'sd8, -5'sd5, -5'sd1, 5'sd7};
+  // The last four null vectors are steering vectors rounded to multiples of 1/2 and scaled by 2. Their
+  // word sums are registered, so they are accumulated one slot after the others.
+  function automatic logic signed [2:0] outer_coefficient(input logic [1:0] part, input int row);
+    logic signed [2:0] table_row [4][4];
+    table_row[0] = '{3'sd1, 3'sd1, -3'sd2, 3'sd2};
+    table_row[1] = '{3'sd0, -3'sd1, 3'sd2, -3'sd1};
+    table_row[2] = '{-3'sd2, 3'sd2, -3'sd1, -3'sd1};
+    table_row[3] = '{3'sd2, -3'sd1, 3'sd0, 3'sd2};
     outer_coefficient = table_row[part][row];
   endfunction
 
-  function automatic logic signed [4:0] inner_coefficient(input logic [1:0] part, input int row);
-    logic signed [4:0] table_row [4][4];
-    table_row[0] = '{5'sd6, 5'sd8, 5'sd3, -5'sd4};
-    table_row[1] = '{-5'sd8, -5'sd5, 5'sd1, 5'sd7};
-    table_row[2] = '{5'sd5, -5'sd2, -5'sd7, -5'sd7};
-    table_row[3] = '{-5'sd1, 5'sd6, 5'sd8, 5'sd4};
+  function automatic logic signed [2:0] inner_coefficient(input logic [1:0] part, input int row);
+    logic signed [2:0] table_row [4][4];
+    table_row[0] = '{3'sd2, 3'sd2, 3'sd1, -3'sd1};
+    table_row[1] = '{-3'sd2, -3'sd1, 3'sd0, 3'sd2};
+    table_row[2] = '{3'sd1, -3'sd1, -3'sd2, -3'sd2};
+    table_row[3] = '{3'sd0, 3'sd1, 3'sd2, 3'sd1};
     inner_coefficient = table_row[part][row];
   endfunction
 
-  logic signed [20:0] word_outer;
-  logic signed [20:0] word_inner;
+  logic signed [19:0] word_outer;
+  logic signed [19:0] word_inner;
 
   always_ff @(posedge gclk) begin
-    word_outer <= 21'(element[1] * outer_coefficient(read_part, 0))
-                + 21'(element[2] * outer_coefficient(read_part, 1))
-                + 21'(element[3] * outer_coefficient(read_part, 2))
-                + 21'(element[4] * outer_coefficient(read_part, 3));
-    word_inner <= 21'(element[1] * inner_coefficient(read_part, 0))
-                + 21'(element[2] * inner_coefficient(read_part, 1))
-                + 21'(element[3] * inner_coefficient(read_part, 2))
-                + 21'(element[4] * inner_coefficient(read_part, 3));
+    word_outer <= 20'(element[1] * outer_coefficient(read_part, 0))
+                + 20'(element[2] * outer_coefficient(read_part, 1))
+                + 20'(element[3] * outer_coefficient(read_part, 2))
+                + 20'(element[4] * outer_coefficient(read_part, 3));
+    word_inner <= 20'(element[1] * inner_coefficient(read_part, 0))
+                + 20'(element[2] * inner_coefficient(read_part, 1))
+                + 20'(element[3] * inner_coefficient(read_part, 2))
+                + 20'(element[4] * inner_coefficient(read_part, 3));
   end
 
   logic late_lower_add;
@@ -1541,41 +1541,41 @@ module pencil_unit
   assign late_lower_add = op_live && op_slot == 4'd1 && !read_part[1];
   assign late_upper_add = op_live && op_slot == 4'd1 && read_part[1];
 
-  clear_register #(.WIDTH(22)) u_sum_outer_low (
+  clear_register #(.WIDTH(21)) u_sum_outer_low (
     .clk    (gclk),
     .clear  (sums_clear),
     .enable (late_lower_add),
-    .d      ((word_first ? 22'sd0 : sum_outer_low) + 22'(word_outer)),
+    .d      ((word_first ? 21'sd0 : sum_outer_low) + 21'(word_outer)),
     .q      (sum_outer_low)
   );
 
-  clear_register #(.WIDTH(22)) u_sum_outer_high (
+  clear_register #(.WIDTH(21)) u_sum_outer_high (
     .clk    (gclk),
     .clear  (sums_clear),
     .enable (late_upper_add),
-    .d      ((word_first ? 22'sd0 : sum_outer_high) + 22'(word_outer)),
+    .d      ((word_first ? 21'sd0 : sum_outer_high) + 21'(word_outer)),
     .q      (sum_outer_high)
   );
 
-  clear_register #(.WIDTH(22)) u_sum_inner_low (
+  clear_register #(.WIDTH(21)) u_sum_inner_low (
     .clk    (gclk),
     .clear  (sums_clear),
     .enable (late_lower_add),
-    .d      ((word_first ? 22'sd0 : sum_inner_low) + 22'(word_inner)),
+    .d      ((word_first ? 21'sd0 : sum_inner_low) + 21'(word_inner)),
     .q      (sum_inner_low)
   );
 
-  clear_register #(.WIDTH(22)) u_sum_inner_high (
+  clear_register #(.WIDTH(21)) u_sum_inner_high (
     .clk    (gclk),
     .clear  (sums_clear),
     .enable (late_upper_add),
-    .d      ((word_first ? 22'sd0 : sum_inner_high) + 22'(word_inner)),
+    .d      ((word_first ? 21'sd0 : sum_inner_high) + 21'(word_inner)),
     .q      (sum_inner_high)
   );
 
   // after a column's last word, each weight keeps the larger of itself and its projection's magnitude
-  logic signed [22:0] projection [8];
-  logic [22:0]        magnitude [8];
+  logic signed [21:0] projection [8];
+  logic [20:0]        magnitude [8];
   logic               column_done;
   logic               late_column_done;
 
@@ -1583,21 +1583,21 @@ module pencil_unit
   assign late_column_done = op_live && read_part == 2'd3 && op_slot == 4'd2;
 
   always_comb begin
-    projection[0] = 23'(sum_alternate);
-    projection[1] = 23'(sum_ones);
-    projection[2] = 23'(sum_pairs) + 23'(sum_split);
-    projection[3] = 23'(sum_pairs) - 23'(sum_split);
-    projection[4] = 23'(sum_outer_high) - 23'(sum_outer_low);
-    projection[5] = 23'(sum_outer_high) + 23'(sum_outer_low);
-    projection[6] = 23'(sum_inner_high) + 23'(sum_inner_low);
-    projection[7] = 23'(sum_inner_high) - 23'(sum_inner_low);
+    projection[0] = 22'(sum_alternate);
+    projection[1] = 22'(sum_ones);
+    projection[2] = 22'(sum_pairs) + 22'(sum_split);
+    projection[3] = 22'(sum_pairs) - 22'(sum_split);
+    projection[4] = 22'(sum_outer_high) - 22'(sum_outer_low);
+    projection[5] = 22'(sum_outer_high) + 22'(sum_outer_low);
+    projection[6] = 22'(sum_inner_high) + 22'(sum_inner_low);
+    projection[7] = 22'(sum_inner_high) - 22'(sum_inner_low);
     for (int i = 0; i < 8; i++) begin
-      magnitude[i] = projection[i] < 0 ? 23'(-projection[i]) : 23'(projection[i]);
+      magnitude[i] = projection[i] < 0 ? 21'(-projection[i]) : 21'(projection[i]);
     end
   end
 
   for (genvar i = 0; i < 8; i++) begin : gen_weight
-    clear_register #(.WIDTH(23)) u_weight (
+    clear_register #(.WIDTH(21)) u_weight (
       .clk    (gclk),
       .clear  (state != READ && state != ORIENT),
       .enable ((i < 4 ? column_done : late_column_done) && magnitude[i] > weight[i]),
@@ -1606,19 +1606,19 @@ module pencil_unit
     );
   end
 
-  // The weights of the first four orientations count 4, 4, 8 and 8 times, for their shorter null
-  // vectors and narrower eigenvalue ranges. The least is found over two registered stages, with
-  // ties kept by the lower orientation.
-  logic [25:0] scaled [8];
-  logic [25:0] pair_weight [4];
+  // The weights of orientations 2 and 3 count twice, for their shorter null vectors and narrower
+  // eigenvalue ranges. The least is found over two registered stages, with ties kept by the lower
+  // orientation.
+  logic [21:0] scaled [8];
+  logic [21:0] pair_weight [4];
   logic [2:0]  pair_index [4];
-  logic [25:0] half_weight [2];
+  logic [21:0] half_weight [2];
   logic [2:0]  half_index [2];
   logic [2:0]  lightest;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      scaled[i] = i < 2 ? {1'b0, weight[i], 2'b00} : i < 4 ? {weight[i], 3'b000} : 26'(weight[i]);
+      scaled[i] = i == 2 || i == 3 ? {weight[i], 1'b0} : 22'(weight[i]);
     end
   end
 
