@@ -5,7 +5,7 @@ The plan was reviewed before design work against the requirements alone.
 Each finding below comes with a concrete case that fails. Rows R1 to R11 were
 found in that review, rows D1 to D4 by working the plan's reset, clock-gating
 and pencil cases through step by step, and rows S1 to S4 while the
-specification was written, all on the plan as first written. Rows I1 to I5
+specification was written, all on the plan as first written. Rows I1 to I6
 were found on the design during implementation, and two of them are open.
 
 .. list-table::
@@ -308,3 +308,21 @@ were found on the design during implementation, and two of them are open.
      - The FIFO's assertion that every entry gate is open during the clear.
        The ``front_tb`` directed tests of ``rst_fe_n`` with the loader waiting
        and with a full FIFO, and the testbench's ``fe_reset`` run.
+   * - I6
+     - Four targets of amplitude 7,000 at u = 0.999, 0.5, 0 and -0.5 put a
+       target near the null direction of each of the first four
+       orientations. Every Psi then had an eigenvalue of several hundred,
+       which the back-substitution clamps or which leaves the others too few
+       mantissa bits. The record was reported at u = -31,337, -4,108,
+       10,382 and 32,732 against the true -16,384, 0, 16,384 and 32,735.
+     - high
+     - Four more orientations, with left matrices ``rnd(2 L +- R, 2)`` that
+       lose rank at u = +-0.295 and +-0.705, chosen by their weight on
+       steering vectors rounded to multiples of 1/8. The record is now
+       reported within 10 steps. A block that ten QR iterations leave
+       unsplit is still reported UNRESOLVED, as in 2 of 20,000 random
+       records, and in none of 7,200 near those four directions.
+     - The testbench's directions segment, whose four-target records lie
+       within 0.03 of those directions and must all be VALID and within the
+       bound. ``check_model.py`` on 1,800 such records, and the pencil unit
+       bench on every orientation.

@@ -363,29 +363,40 @@ Row i+8 of ``K2 E_s`` is ``rnd(e[i] - e[i+1], 1)`` for i = 0 to 6, row i-8 is
 
 The left matrix of ``B1 Psi = B2`` loses rank when a target lies at u = +-1,
 where Psi has an unbounded eigenvalue. The pencil is therefore solved in one of
-four orientations, whose left matrices lose rank at u = +-1, 0, -1/2 and 1/2.
-Each has a null vector n over the 16 rows of E_s (the steering vector of that
-direction in the real domain), and its weight is the largest ``|n . e|`` over
-the d columns, doubled for orientations 2 and 3. The orientation of least
-weight is taken, the lower one among equals, so that no target lies near the
-direction at which its left matrix loses rank. Orientations 2 and 3 count twice
-because their null vectors are twice as long and their eigenvalues near +-2
-keep a coarser mantissa.
+eight orientations, whose left matrices lose rank at eight directions spread
+over the field. Up to four targets can lie near four of them at most, so
+at least four orientations keep every target away. Each orientation has a null
+vector n over the 16 rows of E_s, the steering vector of its direction in the
+real domain, which orientations 4 to 7 hold in multiples of 1/8 scaled by 8.
+Its weight is the largest ``|n . e|`` over the d columns times the scale in the
+table, and the orientation of least weight is taken, the lower one among equals.
 
-===========  ==================  =====  ===================  ===============================================
-Orientation  Left                Right  lambda from phi      n, rows 0 to 7 and 8 to 15
-===========  ==================  =====  ===================  ===============================================
-0            B1                  B2     phi                  0 0 0 0 0 0 0 0, -1 1 -1 1 -1 1 -1 1
-1            B2                  B1     1 / phi              1 1 1 1 1 1 1 1, 0 0 0 0 0 0 0 0
-2            rnd(B1 + B2, 1)     B2     phi / (2 - phi)      1 -1 -1 1 1 -1 -1 1, -1 -1 1 1 -1 -1 1 1
-3            rnd(B1 - B2, 1)     B2     phi / (2 + phi)      -1 1 1 -1 -1 1 1 -1, -1 -1 1 1 -1 -1 1 1
-===========  ==================  =====  ===================  ===============================================
+===========  ===================  =====  ===================  ======  =====  ===========================================
+Orientation  Left                 Right  lambda from phi      Rank    Scale  n, rows 0 to 7 and 8 to 15
+                                                              lost
+                                                              at u
+===========  ===================  =====  ===================  ======  =====  ===========================================
+0            B1                   B2     phi                  +-1     4      0 0 0 0 0 0 0 0, -1 1 -1 1 -1 1 -1 1
+1            B2                   B1     1 / phi              0       4      1 1 1 1 1 1 1 1, 0 0 0 0 0 0 0 0
+2            rnd(B1 + B2, 1)      B2     phi / (2 - phi)      -1/2    8      1 -1 -1 1 1 -1 -1 1, -1 -1 1 1 -1 -1 1 1
+3            rnd(B1 - B2, 1)      B2     phi / (2 + phi)      1/2     8      -1 1 1 -1 -1 1 1 -1, -1 -1 1 1 -1 -1 1 1
+4            rnd(2 B1 + B2, 2)    B2     2 phi / (4 - phi)    -0.705  1      -5 -2 7 -7 1 6 -8 4, -6 8 -3 -4 8 -5 -1 7
+5            rnd(2 B1 - B2, 2)    B2     2 phi / (4 + phi)    0.705   1      5 2 -7 7 -1 -6 8 -4, -6 8 -3 -4 8 -5 -1 7
+6            rnd(2 B2 + B1, 2)    B1     (4 - phi) / 2 phi    -0.295  1      6 8 3 -4 -8 -5 1 7, 5 -2 -7 -7 -1 6 8 4
+7            rnd(2 B2 - B1, 2)    B1     (4 + phi) / 2 phi    0.295   1      -6 -8 -3 4 8 5 -1 -7, 5 -2 -7 -7 -1 6 8 4
+===========  ===================  =====  ===================  ======  =====  ===========================================
 
 Here phi is an eigenvalue of the oriented pencil's Psi and lambda is
-``tan(pi u / 2)``. The weights are summed while the V words are read, and a
-pass of 15 d cycles then writes the left matrix of orientation 2 or 3 over B1
-(sums saturated to 16 bits). Orientation 1 exchanges the two halves of the
-matrix for the least squares and the back-substitution.
+``tan(pi u / 2)``. Per unit length of n, the scale counts the weights of
+orientations 0 to 3 1.4 to 2 times as much as those of orientations 4 to 7.
+A target within 0.03 of a null direction lowers that orientation's weight only
+about three times below the weight of one whose null direction lies 0.2 away,
+and with half these scales for orientations 0 to 3 such targets were often
+solved in a blocked orientation. The weights are summed while the V words are
+read, and a pass of 15 d cycles then writes the left matrix of orientations 2
+to 7 over the half that it replaces (sums saturated to 16 bits).
+Orientations 1, 6 and 7 exchange the two halves of the matrix for the least
+squares and the back-substitution.
 
 The least-squares solution of ``Left Psi = Right`` is found by a QR
 decomposition of the 15 by 2d matrix. Column k is cleared by a tree of Givens rotations
@@ -448,9 +459,8 @@ Direction cosine
 ~~~~~~~~~~~~~~~~
 
 The direction cosine is ``u = (2 / pi) atan(lambda)`` with ``lambda = y / x``
-from the eigenvalue phi of the orientation's table, in the fixed point of Psi
-(y = phi and x = 1 in orientation 0, y = 1 and x = phi in orientation 1, and
-y = phi with x = 2 - phi or 2 + phi in orientations 2 and 3). Octant reduction
+from the eigenvalue phi by the orientation's table, y and x in the fixed
+point of Psi (in orientation 4, for example, y = 2 phi and x = 4 - phi). Octant reduction
 keeps the arctangent to arguments in [0, 1]. The larger of ``|y|`` and ``|x|``
 and the smaller are scaled together so that the larger has 24 bits, and a DIV
 gives ``t = min(|y|, |x|) / max(|y|, |x|)`` in Q0.16. A polynomial of degree 7 in
@@ -510,22 +520,19 @@ the steps of Q1.15 below.
 Targets  Steps  Condition
 =======  =====  =============================
 1        5      orientation 0 or 1
-1        12     orientation 2 or 3
+1        12     orientations 2 to 7
 2        64     discriminant at least 0.005
 3 or 4   512
 =======  =====  =============================
 
-A single target is less accurate in orientations 2 and 3, because a given
-relative error of Psi moves u about three times as far there. The wider bounds
+A single target is less accurate in orientations 2 to 7, because a given
+relative error of Psi moves u up to about three times as far there. The wider bounds
 of several targets come from the 16-bit mantissas of Psi, whose one exponent is
 set by the largest eigenvalue, and from the rounding of the QR iterations when
 eigenvalues lie close together. A pair with a smaller discriminant has two
 nearly equal eigenvalues, and its error is not bounded. For two targets the
 status (VALID or MERGED) agrees with the float solution whenever the magnitude
-of the discriminant exceeds 0.005. Four targets with one near each null
-direction (u = +-1, 0, -1/2 and 1/2) leave a target near the null direction of
-every orientation, and the bounds do not hold for them. The RTL must match the
-model bit for bit.
+of the discriminant exceeds 0.005. The RTL must match the model bit for bit.
 
 
 Unit interfaces

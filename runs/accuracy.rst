@@ -2,79 +2,101 @@ Accuracy of the oriented pencil
 ===============================
 
 The bounds of the specification's Accuracy section were measured on the model
-of commit 1163b20, which the RTL matches bit for bit (pencil unit bench, 221
-cases, and the top-level testbench). Records were run through the whole model
-(loader transform, Jacobi sweeps on two lanes, pencil step) and, in larger
-numbers, through the float SVD stand-in of ``tests/unit/pencil/check_model.py``
-(V from numpy's SVD rounded to Q2.14). Each was compared with the float64
-solution of the same orientation from the same quantized V with exact K1 and
-K2, with the error taken modulo 2 in u. The sweep scripts were run from a
-scratch folder and are not kept in the repository. ``check_model.py`` is the
-project's own check of the bounds.
+of commit 2cecb5e, which the RTL matches bit for bit (pencil unit bench, 233
+cases, and the twelve runs of the top-level testbench). Records were run
+through the whole model (loader transform, Jacobi sweeps on two lanes at a cap
+of six, pencil step) and, in larger numbers, through the float SVD stand-in of
+``tests/unit/pencil/check_model.py`` (V from numpy's SVD rounded to Q2.14).
+Each was compared with the float64 solution of the same orientation from the
+same quantized V with exact K1 and K2, with the error taken modulo 2 in u. The
+sweep script was run from a scratch folder and is not kept in the repository.
+``check_model.py`` is the project's own check of the bounds.
 
 Largest error in Q1.15 steps where both give VALID, by order. A bracket gives
 the largest error of the pairs whose float discriminant is at least 0.005 of
 the largest element of Psi squared.
 
-================================  ======  =======  =====  =============  =====  =====
-family                            source  records  d = 1  d = 2          d = 3  d = 4
-================================  ======  =======  =====  =============  =====  =====
-random, 1 to 4 targets, any u     full    2,000    2.8    15.4           32.2   59.6
-random                            SVD     20,000   7.3    16.6           84.4   200.4
-pairs 0.002 to 0.02 apart         full    800      3.7    120.1 [17.7]   175.0  63.7
-pairs                             SVD     30,000   5.0    142.7 [43.0]   133.0  234.6
-pairs near u = 0.43               SVD     4,000    3.3    147.0 [19.4]   57.7   138.0
-pairs near endfire                SVD     16,000   7.5    47.6 [45.6]    141.2  177.1
-pairs with 1 or 2 others          SVD     14,000   3.4    14.9 [12.4]    162.2  261.7
-one near endfire, others          full    800      4.6    6.9            37.6   81.9
-one near endfire, others          SVD     8,000    5.8    10.4           60.2   217.6
-noise only, thresholds 4 to 224   SVD     12,000   7.5    27.7           32.7   82.9
-single targets, orientation 0, 1  SVD     11,434   4.2
-single targets, orientation 0, 1  full    2,806    4.1
-single targets, orientation 2, 3  SVD     11,434   9.6
-single targets, orientation 2, 3  full    2,806    9.5
-================================  ======  =======  =====  =============  =====  =====
+====================================  ======  =======  =====  =============  =====  =====
+family                                source  records  d = 1  d = 2          d = 3  d = 4
+====================================  ======  =======  =====  =============  =====  =====
+random, 1 to 4 targets, any u         full    2,000    4.8    13.3           33.5   72.4
+random                                SVD     20,000   7.5    14.9           51.6   82.2
+pairs 0.002 to 0.02 apart             full    800      6.5    157.6 [19.7]   19.3   56.7
+pairs                                 SVD     20,000   7.5    178.3 [50.1]   60.0   91.6
+pairs near endfire                    SVD     8,000    3.9    48.6 [36.1]    68.3   69.4
+pairs with 1 or 2 others              SVD     8,000    n/a    10.8           264.1  180.4
+one near endfire, 0 to 3 others       full    800      5.2    8.0            22.9   39.1
+one near endfire, 0 to 3 others       SVD     8,000    7.1    10.4           36.7   56.8
+four near u = +-1, 0, -1/2, 1/2       full    1,200    n/a    n/a            n/a    24.4
+four near u = +-1, 0, -1/2, 1/2       SVD     6,000    n/a    n/a            n/a    28.8
+four near 4 of the 8 null directions  full    800      n/a    n/a            n/a    27.4
+four near 4 of the 8 null directions  SVD     6,000    n/a    n/a            n/a    24.1
+noise only, thresholds 4 to 224       SVD     6,000    6.0    9.1            33.1   131.0
+single targets, orientation 0, 1      SVD     4,455    3.7    n/a            n/a    n/a
+single targets, orientation 2 to 7    SVD     5,528    8.0    n/a            n/a    n/a
+single targets, orientation 0, 1      full    924      3.4    n/a            n/a    n/a
+single targets, orientation 2 to 7    full    1,071    6.4    n/a            n/a    n/a
+====================================  ======  =======  =====  =============  =====  =====
 
-Every pair over 64 steps had a discriminant below 0.0042. The status of a pair
-(VALID or MERGED) differed from the float solution in 155 of 21,667 records,
-all with a discriminant magnitude below 0.0028. Three or four targets stayed
-within 294.6 steps, with a largest ``|phi|`` of 63.8. A single target was
-within 4.2 steps in orientations 0 and 1 and within 9.6 in orientations 2 and
-3, where a relative error of Psi moves u about three times as far.
+Targets are drawn with u uniform over the field, amplitudes 0.3 to 1 with
+random phases and an SNR of 10 to 40 dB (20 to 40 for pairs and endfire), at a
+threshold of 0x10. The four-target families hold targets of amplitude 7,000
+within 0 to 0.03 of the named directions, with noise of 2 LSB rms in I and Q,
+at a threshold of 0x20. The eight null directions are u = +-1, 0, +-1/2,
++-0.295 and +-0.705.
 
-The three kinds of record that broke the earlier bounds, rebuilt through the
-whole model (300 records each for the first two, and the 188 records of all
-full-model families whose float residual before the change was above 0.8 of
-``||K2 E_s||``):
+Every bound holds. Every pair over 64 steps had a discriminant below 0.0025.
+The status of a pair (VALID or MERGED) differed from the float solution in 162
+of 23,683 pair records, all with a discriminant magnitude below 0.0047. Three
+or four targets stayed within 264.1 steps, with a largest ``|phi|`` of 10.4.
+Two of the 20,000 random records on the SVD stand-in gave an UNRESOLVED report,
+where ten QR iterations did not split a 3 by 3 block, and none of the 14,000
+records of the four-target families did.
 
-=====================================  ===========================  ===========================
-record                                 before (3670674)             1163b20
-=====================================  ===========================  ===========================
-pair 0.006 to 0.008 apart near 0.43,   139.5 steps at d = 2         139.5 (7.3 at a
-threshold 0x18, cap 3                                               discriminant of 0.005 and
-                                                                    more)
-u = 0.996 and 0, 3 LSB of noise        330 steps, 210 records       8.1 steps
-                                       over 64
-residual above 0.8                     30,070 at d = 1, 188 at      4.6 at d = 1, 7.5 at d = 2
-                                       d = 2
-=====================================  ===========================  ===========================
+Four targets near u = +-1, 0, -1/2 and 1/2
+------------------------------------------
 
-Orientation does not help a double eigenvalue, so the first kind keeps its
-error and gets the discriminant condition. The second and third were targets
-near endfire, whose eigenvalue clipped Psi or whose ``K1 E_s`` held rounding
-only.
+With one target near each of these directions, each of the first four
+orientations has a target near the direction at which its left matrix loses
+rank, so its Psi has an eigenvalue of several hundred. The back-substitution
+clamps that element at 2^24 - 1 in Q8.16, or the one exponent of Psi leaves
+the other eigenvalues too few bits. Commit b035ce0 added four orientations whose
+left matrices ``rnd(2 L +- R, 2)`` lose rank at u = +-0.295 and +-0.705, and
+2cecb5e holds their null vectors in multiples of 1/2, which chose as well as
+multiples of 1/8 on 1,500 records of each of four families and needs no
+multipliers. Every record of these families is now solved in one of the new
+orientations. The same family on the model of 8013418:
 
-Not met by any orientation: four targets with one near each null direction
-(u = +-1, 0, -1/2 and 1/2). Every orientation then has a target near the
-direction at which its left matrix loses rank, and the top-level testbench's
-records at -0.5, 0 and 0.5 with a fourth near endfire gave errors of about
-8,000 steps and MERGED reports. The testbench's endfire segment therefore spreads
-its four-target records differently, and this case stays outside the
-specified bounds.
+=============================  ============================  ===========================
+figure                         8013418                       2cecb5e
+=============================  ============================  ===========================
+SVD stand-in, over 512 steps   452 of 1,444 VALID records    0 of 6,000
+SVD stand-in, largest error    24,528.5 steps                28.8 steps
+SVD stand-in, not VALID        56 of 1,500                   0 of 6,000
+whole model, over 512 steps    76 of 293 VALID records       0 of 1,200
+whole model, largest error     16,766.0 steps                24.4 steps
+exact record of tag 1234       -31,337, -4,108, 10,382,      -16,384, 2, 16,394, 32,732
+(0.999, 0.5, 0, -0.5)          32,732 (6,002 steps off)      (10 steps from the true u)
+=============================  ============================  ===========================
 
+The top-level testbench's directions segment holds that exact record and
+twelve with noise within 0.002 to 0.03 of the four directions, at a cap of
+three sweeps. On RTL 8013418 its cases run fails at tag 1234 (u = -31,337,
+1,464 steps from 0.999). On 2cecb5e all its records are VALID and within
+12 steps of the true directions. At a cap of two sweeps a four-target record
+was left up to 464 steps from the true directions in every orientation,
+because the Jacobi sweeps had not converged, so the segment's four-target
+records take a cap of three.
+
+Earlier changes
+---------------
+
+The orientations were introduced for targets near endfire (45e34eb, 020bff2,
+1163b20), whose eigenvalue clipped Psi or whose ``K1 E_s`` held rounding only.
 Before the magnitude maximum, two other weights were run. Squares of the
 projections (45e34eb) gave the same largest errors on the endfire records
 (217.6) and 225.7 on pairs near endfire. Sums of magnitudes (020bff2) took
 orientation 0 for some order-4 records of one endfire target and noise
-columns, 13,275 steps at ``|phi|`` 499 on the SVD stand-in and 528.8 at
-``|phi|`` 67.6 through the whole model.
+columns, 13,275 steps at ``|phi|`` 499 on the SVD stand-in. Orientation does
+not help a double eigenvalue, so a close pair keeps its error and the pair
+bound holds only where the discriminant is at least 0.005.

@@ -36,7 +36,7 @@ run                    commit   stage reached   WNS (ps)    TNS (ps)   hold   ov
 `gpl_trials`_          42f2d09  placement       -1,047.7    -1,047.7   n/a    n/a       n/a    gpl 2,207 s; trial 404 s, scan_out
 `pass7`_               c31769b  GDS (ECO 2)     +8.5        0          +1.9   0         0      123,358 cells, 60.4% of the core
 `signoff_pass7`_       c31769b  sign-off        +8.5        0          -21.6  n/a       0      shift hold on rst_core_n; reverted
-`accuracy`_            1163b20  model           n/a         n/a        n/a    n/a       n/a    pairs 45.6, three or four 294.6 steps
+`accuracy`_            2cecb5e  model           n/a         n/a        n/a    n/a       n/a    pairs 50.1, three or four 264.1 steps
 `pass8`_               1163b20  GDS (ECO 2)     +10.7       0          +3.9   0         0      128,817 cells, 61.7% of the core
 `signoff_pass8`_       1163b20  sign-off        +10.7       0          +3.9   n/a       0      SIGNOFF PASS; XSTATE FAIL on netlist
 `xstate_netlist`_      5f636a5  synthesis       n/a         n/a        n/a    n/a       n/a    XSTATE PASS on the netlist
