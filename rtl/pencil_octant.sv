@@ -14,19 +14,20 @@ module pencil_octant (
   // (4 - phi) / 2 phi and (4 + phi) / 2 phi. The smaller magnitude goes over the larger, both
   // scaled to 24 bits.
 
-  // the point only changes between detections, so its terms are registered
+  // the point and the orientation only change between detections, so their terms are registered
   logic signed [29:0] one;
-  logic signed [29:0] two;
-  logic signed [29:0] four;
+  logic signed [29:0] offset;
 
   always_ff @(posedge clk) begin
     one <= 30'sd1 <<< point;
-    two <= 30'sd2 <<< point;
-    four <= 30'sd4 <<< point;
+    offset <= (orientation[2] ? 30'sd4 : 30'sd2) <<< point;
   end
 
+  logic signed [29:0] sum;
   logic signed [29:0] y;
   logic signed [29:0] x;
+
+  assign sum = orientation[0] ? offset + 30'(value) : offset - 30'(value);
 
   always_comb begin
     y = 30'(value);
@@ -36,22 +37,13 @@ module pencil_octant (
         y = one;
         x = 30'(value);
       end
-      3'd2: x = two - 30'(value);
-      3'd3: x = two + 30'(value);
-      3'd4: begin
+      3'd2, 3'd3: x = sum;
+      3'd4, 3'd5: begin
         y = 30'(value) <<< 1;
-        x = four - 30'(value);
+        x = sum;
       end
-      3'd5: begin
-        y = 30'(value) <<< 1;
-        x = four + 30'(value);
-      end
-      3'd6: begin
-        y = four - 30'(value);
-        x = 30'(value) <<< 1;
-      end
-      3'd7: begin
-        y = four + 30'(value);
+      3'd6, 3'd7: begin
+        y = sum;
         x = 30'(value) <<< 1;
       end
       default: begin

@@ -1502,7 +1502,8 @@ module pencil_unit
   );
 
   // The last four null vectors are steering vectors rounded to multiples of 1/2 and scaled by 2. Their
-  // word sums are registered, so they are accumulated one slot after the others.
+  // word sums are formed one slot apart in one registered adder, the inner ones from slot 0 and the
+  // outer ones from slot 1, and accumulated a slot later.
   function automatic logic signed [2:0] outer_coefficient(input logic [1:0] part, input int row);
     logic signed [2:0] table_row [4][4];
     table_row[0] = '{3'sd1, 3'sd1, -3'sd2, 3'sd2};
@@ -1521,134 +1522,165 @@ module pencil_unit
     inner_coefficient = table_row[part][row];
   endfunction
 
-  logic signed [19:0] word_outer;
-  logic signed [19:0] word_inner;
+  logic signed [2:0]  coefficient [4];
+  logic signed [19:0] word_steering;
 
-  always_ff @(posedge gclk) begin
-    word_outer <= 20'(element[1] * outer_coefficient(read_part, 0))
-                + 20'(element[2] * outer_coefficient(read_part, 1))
-                + 20'(element[3] * outer_coefficient(read_part, 2))
-                + 20'(element[4] * outer_coefficient(read_part, 3));
-    word_inner <= 20'(element[1] * inner_coefficient(read_part, 0))
-                + 20'(element[2] * inner_coefficient(read_part, 1))
-                + 20'(element[3] * inner_coefficient(read_part, 2))
-                + 20'(element[4] * inner_coefficient(read_part, 3));
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      coefficient[r] = op_slot[0] ? outer_coefficient(read_part, r) : inner_coefficient(read_part, r);
+    end
   end
 
-  logic late_lower_add;
-  logic late_upper_add;
+  always_ff @(posedge gclk) begin
+    word_steering <= 20'(element[1] * coefficient[0])
+                   + 20'(element[2] * coefficient[1])
+                   + 20'(element[3] * coefficient[2])
+                   + 20'(element[4] * coefficient[3]);
+  end
 
-  assign late_lower_add = op_live && op_slot == 4'd1 && !read_part[1];
-  assign late_upper_add = op_live && op_slot == 4'd1 && read_part[1];
+  logic inner_lower_add;
+  logic inner_upper_add;
+  logic outer_lower_add;
+  logic outer_upper_add;
+
+  assign inner_lower_add = op_live && op_slot == 4'd1 && !read_part[1];
+  assign inner_upper_add = op_live && op_slot == 4'd1 && read_part[1];
+  assign outer_lower_add = op_live && op_slot == 4'd2 && !read_part[1];
+  assign outer_upper_add = op_live && op_slot == 4'd2 && read_part[1];
 
   clear_register #(.WIDTH(21)) u_sum_outer_low (
     .clk    (gclk),
     .clear  (sums_clear),
-    .enable (late_lower_add),
-    .d      ((word_first ? 21'sd0 : sum_outer_low) + 21'(word_outer)),
+    .enable (outer_lower_add),
+    .d      ((word_first ? 21'sd0 : sum_outer_low) + 21'(word_steering)),
     .q      (sum_outer_low)
   );
 
   clear_register #(.WIDTH(21)) u_sum_outer_high (
     .clk    (gclk),
     .clear  (sums_clear),
-    .enable (late_upper_add),
-    .d      ((word_first ? 21'sd0 : sum_outer_high) + 21'(word_outer)),
+    .enable (outer_upper_add),
+    .d      ((word_first ? 21'sd0 : sum_outer_high) + 21'(word_steering)),
     .q      (sum_outer_high)
   );
 
   clear_register #(.WIDTH(21)) u_sum_inner_low (
     .clk    (gclk),
     .clear  (sums_clear),
-    .enable (late_lower_add),
-    .d      ((word_first ? 21'sd0 : sum_inner_low) + 21'(word_inner)),
+    .enable (inner_lower_add),
+    .d      ((word_first ? 21'sd0 : sum_inner_low) + 21'(word_steering)),
     .q      (sum_inner_low)
   );
 
   clear_register #(.WIDTH(21)) u_sum_inner_high (
     .clk    (gclk),
     .clear  (sums_clear),
-    .enable (late_upper_add),
-    .d      ((word_first ? 21'sd0 : sum_inner_high) + 21'(word_inner)),
+    .enable (inner_upper_add),
+    .d      ((word_first ? 21'sd0 : sum_inner_high) + 21'(word_steering)),
     .q      (sum_inner_high)
   );
 
-  // after a column's last word, each weight keeps the larger of itself and its projection's magnitude
-  logic signed [21:0] projection [8];
-  logic [20:0]        magnitude [8];
+  // After a column's last word the eight projections are taken one a cycle, and each weight keeps the
+  // larger of itself and its projection's magnitude. The outer sums are complete from the fourth step
+  // on, and the lower sums are overwritten eight cycles after the first step, once the eighth has read
+  // them.
   logic               column_done;
-  logic               late_column_done;
+  logic               weigh_active;
+  logic [2:0]         weigh_step;
+  logic               weigh_last;
+  logic signed [21:0] weigh_first;
+  logic signed [21:0] weigh_second;
+  logic signed [21:0] projection;
 
   assign column_done = op_live && read_part == 2'd3 && op_slot == 4'd1;
-  assign late_column_done = op_live && read_part == 2'd3 && op_slot == 4'd2;
 
-  always_comb begin
-    projection[0] = 22'(sum_alternate);
-    projection[1] = 22'(sum_ones);
-    projection[2] = 22'(sum_pairs) + 22'(sum_split);
-    projection[3] = 22'(sum_pairs) - 22'(sum_split);
-    projection[4] = 22'(sum_outer_high) - 22'(sum_outer_low);
-    projection[5] = 22'(sum_outer_high) + 22'(sum_outer_low);
-    projection[6] = 22'(sum_inner_high) + 22'(sum_inner_low);
-    projection[7] = 22'(sum_inner_high) - 22'(sum_inner_low);
-    for (int i = 0; i < 8; i++) begin
-      magnitude[i] = projection[i] < 0 ? 21'(-projection[i]) : 21'(projection[i]);
+  always_ff @(posedge gclk) begin
+    if (state != READ) begin
+      weigh_active <= 1'b0;
+      weigh_step <= '0;
+    end else if (column_done) begin
+      weigh_active <= 1'b1;
+      weigh_step <= '0;
+      weigh_last <= 3'(read_column) == order - 3'd1;
+    end else if (weigh_active) begin
+      weigh_active <= weigh_step != 3'd7;
+      weigh_step <= weigh_step + 3'd1;
     end
   end
+
+  always_comb begin
+    weigh_first = 22'(sum_alternate);
+    weigh_second = '0;
+    case (weigh_step)
+      3'd1: weigh_first = 22'(sum_ones);
+      3'd2, 3'd3: begin
+        weigh_first = 22'(sum_pairs);
+        weigh_second = 22'(sum_split);
+      end
+      3'd4, 3'd5: begin
+        weigh_first = 22'(sum_outer_high);
+        weigh_second = 22'(sum_outer_low);
+      end
+      3'd6, 3'd7: begin
+        weigh_first = 22'(sum_inner_high);
+        weigh_second = 22'(sum_inner_low);
+      end
+      default: begin
+      end
+    endcase
+    projection = weigh_step == 3'd3 || weigh_step == 3'd4 || weigh_step == 3'd7 ? weigh_first - weigh_second
+               : weigh_first + weigh_second;
+  end
+
+  // projection magnitude registered, weight update and least weight in the next cycle
+  logic        weigh_valid;
+  logic [2:0]  weigh_index;
+  logic        weigh_final;
+  logic [20:0] weigh_magnitude;
+  logic [20:0] weigh_current;
+  logic        weigh_greater;
+  logic [20:0] weigh_kept;
+  logic [21:0] weigh_scaled;
+  logic [21:0] lightest_weight;
+  logic [2:0]  lightest;
+
+  always_ff @(posedge gclk) begin
+    weigh_valid <= weigh_active;
+    weigh_index <= weigh_step;
+    weigh_final <= weigh_last;
+    weigh_magnitude <= projection < 0 ? 21'(-projection) : 21'(projection);
+  end
+
+  assign weigh_current = weight[weigh_index];
+  assign weigh_greater = weigh_magnitude > weigh_current;
+  assign weigh_kept = weigh_greater ? weigh_magnitude : weigh_current;
 
   for (genvar i = 0; i < 8; i++) begin : gen_weight
     clear_register #(.WIDTH(21)) u_weight (
       .clk    (gclk),
       .clear  (state != READ && state != ORIENT),
-      .enable ((i < 4 ? column_done : late_column_done) && magnitude[i] > weight[i]),
-      .d      (magnitude[i]),
+      .enable (weigh_valid && weigh_index == 3'(i) && weigh_greater),
+      .d      (weigh_magnitude),
       .q      (weight[i])
     );
   end
 
   // The weights of orientations 2 and 3 count twice, for their shorter null vectors and narrower
-  // eigenvalue ranges. The least is found over two registered stages, with ties kept by the lower
-  // orientation.
-  logic [21:0] scaled [8];
-  logic [21:0] pair_weight [4];
-  logic [2:0]  pair_index [4];
-  logic [21:0] half_weight [2];
-  logic [2:0]  half_index [2];
-  logic [2:0]  lightest;
-
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      scaled[i] = i == 2 || i == 3 ? {weight[i], 1'b0} : 22'(weight[i]);
-    end
-  end
+  // eigenvalue ranges. The least is kept over the last column's steps, the lower orientation among
+  // equals.
+  assign weigh_scaled = weigh_index == 3'd2 || weigh_index == 3'd3 ? {weigh_kept, 1'b0} : 22'(weigh_kept);
 
   always_ff @(posedge gclk) begin
-    for (int k = 0; k < 4; k++) begin
-      if (scaled[2*k+1] < scaled[2*k]) begin
-        pair_weight[k] <= scaled[2*k+1];
-        pair_index[k] <= 3'(2*k + 1);
-      end else begin
-        pair_weight[k] <= scaled[2*k];
-        pair_index[k] <= 3'(2*k);
-      end
-    end
-    for (int k = 0; k < 2; k++) begin
-      if (pair_weight[2*k+1] < pair_weight[2*k]) begin
-        half_weight[k] <= pair_weight[2*k+1];
-        half_index[k] <= pair_index[2*k+1];
-      end else begin
-        half_weight[k] <= pair_weight[2*k];
-        half_index[k] <= pair_index[2*k];
-      end
+    if (weigh_valid && weigh_final && (weigh_index == 3'd0 || weigh_scaled < lightest_weight)) begin
+      lightest_weight <= weigh_scaled;
+      lightest <= weigh_index;
     end
   end
-
-  assign lightest = half_weight[1] < half_weight[0] ? half_index[1] : half_index[0];
 
   always_ff @(posedge gclk) begin
     if (state == IDLE) begin
       orientation <= '0;
-    end else if (state == READ && tick == 8'd36 * 8'(order) + 8'd4) begin
+    end else if (state == READ && tick == 8'd36 * 8'(order) + 8'd8) begin
       orientation <= lightest;
     end
   end
