@@ -1504,22 +1504,27 @@ module pencil_unit
   // The last four null vectors are steering vectors rounded to multiples of 1/2 and scaled by 2. Their
   // word sums are formed one slot apart in one registered adder, the inner ones from slot 0 and the
   // outer ones from slot 1, and accumulated a slot later.
+  // coefficients of rows 3 to 0 of each word
   function automatic logic signed [2:0] outer_coefficient(input logic [1:0] part, input int row);
-    logic signed [2:0] table_row [4][4];
-    table_row[0] = '{3'sd1, 3'sd1, -3'sd2, 3'sd2};
-    table_row[1] = '{3'sd0, -3'sd1, 3'sd2, -3'sd1};
-    table_row[2] = '{-3'sd2, 3'sd2, -3'sd1, -3'sd1};
-    table_row[3] = '{3'sd2, -3'sd1, 3'sd0, 3'sd2};
-    outer_coefficient = table_row[part][row];
+    logic [11:0] coefficients;
+    case (part)
+      2'd0: coefficients = {3'sd2, -3'sd2, 3'sd1, 3'sd1};
+      2'd1: coefficients = {-3'sd1, 3'sd2, -3'sd1, 3'sd0};
+      2'd2: coefficients = {-3'sd1, -3'sd1, 3'sd2, -3'sd2};
+      default: coefficients = {3'sd2, 3'sd0, -3'sd1, 3'sd2};
+    endcase
+    outer_coefficient = coefficients[3*row +: 3];
   endfunction
 
   function automatic logic signed [2:0] inner_coefficient(input logic [1:0] part, input int row);
-    logic signed [2:0] table_row [4][4];
-    table_row[0] = '{3'sd2, 3'sd2, 3'sd1, -3'sd1};
-    table_row[1] = '{-3'sd2, -3'sd1, 3'sd0, 3'sd2};
-    table_row[2] = '{3'sd1, -3'sd1, -3'sd2, -3'sd2};
-    table_row[3] = '{3'sd0, 3'sd1, 3'sd2, 3'sd1};
-    inner_coefficient = table_row[part][row];
+    logic [11:0] coefficients;
+    case (part)
+      2'd0: coefficients = {-3'sd1, 3'sd1, 3'sd2, 3'sd2};
+      2'd1: coefficients = {3'sd2, 3'sd0, -3'sd1, -3'sd2};
+      2'd2: coefficients = {-3'sd2, -3'sd2, -3'sd1, 3'sd1};
+      default: coefficients = {3'sd1, 3'sd2, 3'sd1, 3'sd0};
+    endcase
+    inner_coefficient = coefficients[3*row +: 3];
   endfunction
 
   logic signed [2:0]  coefficient [4];
