@@ -318,8 +318,9 @@ were found on the design during implementation, and two of them are open.
      - high
      - Four more orientations, with left matrices ``rnd(2 L +- R, 2)`` that
        lose rank at u = +-0.295 and +-0.705, chosen by their weight on
-       steering vectors rounded to multiples of 1/8. The record is now
-       reported within 10 steps. A block that ten QR iterations leave
+       steering vectors rounded to multiples of 1/2, with one projection
+       weighed a cycle. The record is now reported within 10 steps, for
+       2,731 cells and 324 um2 more at synthesis. A block that ten QR iterations leave
        unsplit is still reported UNRESOLVED, as in 2 of 20,000 random
        records, and in none of 7,200 near those four directions.
      - The testbench's directions segment, whose four-target records lie

@@ -2,8 +2,8 @@ Accuracy of the oriented pencil
 ===============================
 
 The bounds of the specification's Accuracy section were measured on the model
-of commit 2cecb5e, which the RTL matches bit for bit (pencil unit bench, 233
-cases, and the twelve runs of the top-level testbench). Records were run
+of commit 2cecb5e, unchanged since, which the RTL of 65da47b matches bit for bit
+(pencil unit bench, 233 cases, and the twelve runs of the top-level testbench). Records were run
 through the whole model (loader transform, Jacobi sweeps on two lanes at a cap
 of six, pencil step) and, in larger numbers, through the float SVD stand-in of
 ``tests/unit/pencil/check_model.py`` (V from numpy's SVD rounded to Q2.14).

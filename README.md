@@ -50,6 +50,7 @@ The RTL is frozen at commit 501f962. Later RTL changes need a reason from a repo
 | 4bcb6cc | the QR iteration count is the else branch of its clear | the four-state run of pass 5's synthesized netlist (runs/signoff_pass5b.rst) |
 | 45e34eb, 020bff2, 1163b20 | the pencil is solved in one of four orientations, and the octant reduction takes lambda as a ratio | targets beyond \|u\| = 0.9975 and at endfire were reported at wrong directions (runs/accuracy.rst) |
 | 0ddb678, 5f636a5 | the projection sums, orientation weights and eigenvalues sit in `clear_register` | the four-state run of pass8's synthesized netlist (runs/xstate_netlist.rst) |
+| b035ce0, 2cecb5e, 5b12e08, 65da47b | the pencil is solved in one of eight orientations, four of them with left matrices `rnd(2 L +- R, 2)`, chosen by weights taken one projection a cycle | four targets near u = +-1, 0 and +-1/2 were reported up to 24,528 steps off (runs/accuracy.rst) |
 
 Only the orientation changed a cycle count: the pencil step takes 15 d + 6 cycles more (3,983 at d = 4), and a detection at the six-sweep cap 61,826.
 
