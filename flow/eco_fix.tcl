@@ -117,41 +117,68 @@ proc relocate {inst reason} {
     [[$inst getMaster] getName] $loads [ord::dbu_to_microns $distance] $reason]
 }
 
-# a buffer on a failing path first grows one drive step at a time while its
-# endpoint gains and hold at FF keeps its margin, and a sized buffer stays
-# where it is. on pass9 the write-data select of bank 3 ran through a BUFx2
-# with 11 loads (144 ps of slew), and moving its repeaters to their loads made
-# the routed path 35 ps slower instead of faster.
-set drive_steps {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f}
+# a cell on a failing path first grows one drive step at a time, within its
+# family and Vt, while its endpoint gains and hold at FF keeps its margin, and
+# a sized cell stays where it is. on pass9 the write-data select of bank 3 ran
+# through a BUFx2 with 11 loads (144 ps of slew), and moving its repeaters to
+# their loads made the routed path 35 ps slower instead of faster. on the run
+# of 65da47b a lane's product path ran through an INVx1 after a BUFx6f with 29
+# loads (80 ps), which no buffer step could mend.
 set hold_floor [expr {min([sta::worst_slack -min], 3.0)}]
 proc endpoint_slack {pin} {
   return [expr {min([get_property $pin slack_max_rise], [get_property $pin slack_max_fall])}]
 }
+proc drive_strength {size} {
+  return [string map {p .} [string trimright $size f]]
+}
+proc larger_drives {master} {
+  global dont_use_cells
+  if {![regexp {^([A-Z][A-Z0-9]*)x(\w+)_ASAP7_75t_(S?L)$} $master -> family size vt]} {
+    return {}
+  }
+  if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $family]} {
+    return {}
+  }
+  set strength [drive_strength $size]
+  set larger {}
+  set names {}
+  foreach lib_cell [get_lib_cells */${family}x*_ASAP7_75t_$vt] {
+    lappend names [get_name $lib_cell]
+  }
+  foreach name [lsort -unique $names] {
+    if {![regexp "^${family}x(\\w+)_ASAP7_75t_$vt\$" $name -> other] || [string match *p* $other]} {
+      continue
+    }
+    set barred 0
+    foreach pattern $dont_use_cells {
+      if {[string match [lindex [split $pattern /] end] $name]} {
+        set barred 1
+      }
+    }
+    if {!$barred && [drive_strength $other] > $strength} {
+      lappend larger [list [drive_strength $other] $name]
+    }
+  }
+  return [lmap entry [lsort -real -index 0 $larger] {lindex $entry 1}]
+}
 proc size_up {cell endpoint_pin reason} {
-  global drive_steps hold_floor moved
+  global hold_floor moved
   set inst [sta::sta_to_db_inst $cell]
   if {[dict exists $moved [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
     return
   }
   set start [[$inst getMaster] getName]
-  if {![regexp {^(BUFx\w+)_ASAP7_75t_(S?L)$} $start -> size vt]} {
-    return
-  }
-  set step [lsearch -exact $drive_steps $size]
-  if {$step < 0} {
-    return
-  }
   set best [endpoint_slack $endpoint_pin]
   set kept $start
-  foreach next [lrange $drive_steps [expr {$step + 1}] end] {
-    replace_cell $cell [lindex [get_lib_cells */${next}_ASAP7_75t_$vt] 0]
+  foreach next [larger_drives $start] {
+    replace_cell $cell [lindex [get_lib_cells */$next] 0]
     set slack [endpoint_slack $endpoint_pin]
     if {$slack <= $best + 0.5 || [sta::worst_slack -min] < $hold_floor} {
       replace_cell $cell [lindex [get_lib_cells */$kept] 0]
       break
     }
     set best $slack
-    set kept ${next}_ASAP7_75t_$vt
+    set kept $next
   }
   if {$kept ne $start} {
     dict set moved [$inst getName] 1
@@ -159,9 +186,11 @@ proc size_up {cell endpoint_pin reason} {
   }
 }
 
-# the paths are read before any cell changes, since a change invalidates them
+# the paths are read before any cell changes, since a change invalidates them.
+# paths within 5 ps are sized too, because sign-off extracts the block again.
+set sizing_margin 5.0
 set failing {}
-foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0 -scenes SS] {
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $sizing_margin -scenes SS] {
   set cells {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
@@ -174,7 +203,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_
 foreach entry $failing {
   lassign $entry endpoint_pin cells
   foreach cell $cells {
-    if {[endpoint_slack $endpoint_pin] < 0.0} {
+    if {[endpoint_slack $endpoint_pin] < $sizing_margin} {
       size_up $cell $endpoint_pin "path to [get_full_name $endpoint_pin]"
     }
   }
@@ -182,7 +211,10 @@ foreach entry $failing {
 puts [format "eco_fix: after sizing, worst setup slack %.1f ps, tns %.1f ps, worst hold slack %.1f ps" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 
-foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 5.0 -scenes SS] {
+# repeaters of paths that still fail move to their loads. on pass9's trial and
+# on the run of 65da47b, moves on paths within 5 ps, or failing by 9 to 12 ps,
+# made the routed block 20 to 35 ps worse, so sizing comes first.
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0 -scenes SS] {
   set endpoint [get_full_name [get_property $path endpoint]]
   foreach point [lreverse [get_property $path points]] {
     set pin [get_property $point pin]
