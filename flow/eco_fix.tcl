@@ -297,6 +297,21 @@ foreach corner {SS FF} {
     }
   }
 }
+# in shift mode the core reset port reaches the first hold flop of its
+# synchronizer, a path that test_mode switches off in the functional
+# constraints, so the flow's hold repair never sees it. on the run of c29bb0f
+# it missed hold at FF by 1.8 ps in sign-off, behind two clock balancing
+# buffers of that flop. a BUFx2 ahead of its D pin delays it where shift setup
+# has over 800 ps to spare.
+set reset_hold_pin [get_pins {u_rst_core.hold_stage[0]$_DFF_P_/D}]
+set reset_hold_flop [sta::sta_to_db_inst [get_cells -of_objects $reset_hold_pin]]
+set box [$reset_hold_flop getBBox]
+insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0] -load_pins $reset_hold_pin \
+  -buffer_name eco_reset_hold_buffer -net_name eco_reset_hold \
+  -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+dict set moved eco_reset_hold_buffer 1
+puts "eco_fix: eco_reset_hold_buffer ahead of [get_full_name $reset_hold_pin]"
+
 puts "eco_fix: [dict size $moved] cells moved"
 if {[info exists ::env(FLOW_ECO_FIX_DRY)]} {
   exit
