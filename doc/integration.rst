@@ -9,12 +9,12 @@ The ports, packets and reports are specified in `the interface
 <specification.html>`_. This manual gives what the top level needs to place,
 route, time, test and power the block.
 
-Figures are named by their run. Run pass9 is the routed layout of RTL commit
-5f636a5, built by the flow of commit e3ae344, and the hand-off views described
+Figures are named by their run. Run pass10 is the routed layout of RTL commit
+65da47b, built by the flow of commit 17f684c, and the hand-off views described
 here were written from its final database. Its synthesis keeps every flop
 unmerged and under its RTL name, and two ECO stages on the routed layout
 (``flow/eco.tcl`` and ``flow/eco_fix.tcl``) repair it before the final
-database is written. Run signoff_pass9 is the sign-off of that database.
+database is written. Run signoff_pass10 is the sign-off of that database.
 
 
 Hand-off views
@@ -64,10 +64,10 @@ ASAP7 has one set of extraction rules, so the three SPEF files hold the same
 parasitics and differ only in their header.
 
 The session that writes each model also reports its worst slacks, without
-port drivers. At FF it reads a hold slack of -1.8 ps on pass9, from
-``scan_in[4]`` to the scan input of ``u_pencil.wide[1][5]$_DFFE_PP_``, because
-an undriven input switches in zero time there. With the BUFx2_ASAP7_75t_R
-driver of the constraints the path passes, and run signoff_pass9 gives a
+port drivers. At FF it reads a hold slack of -2.1 ps on pass10, from
+``in_data[112]`` to ``u_ingress.skid_beat[112]$_DFF_P_``, because an undriven
+input switches in zero time there. With the BUFx2_ASAP7_75t_R
+driver of the constraints the path passes, and run signoff_pass10 gives a
 worst hold slack at FF of +5.0 ps in the functional mode and +2.8 ps in the
 shift mode over the whole block. The hold times in the models are
 single values taken at that zero transition, so they are at least as strict
@@ -106,28 +106,29 @@ Clocks
 =========  =========  ==========  ===============  ===============  ===============  ==========
 Clock      Period     Frequency   Insertion SS     Insertion FF     Insertion TT     Budget
 =========  =========  ==========  ===============  ===============  ===============  ==========
-clk_core   1.176 ns   850 MHz     315.3 ps         224.4 ps         254.2 ps         350 ps
-clk_fe     1.666 ns   600 MHz     191.0 ps         125.4 ps         147.1 ps         350 ps
+clk_core   1.176 ns   850 MHz     316.3 ps         222.8 ps         253.8 ps         350 ps
+clk_fe     1.666 ns   600 MHz     192.6 ps         126.4 ps         148.4 ps         350 ps
 =========  =========  ==========  ===============  ===============  ===============  ==========
 
 The insertion delay is the latest clock arrival at any register or SRAM
 clock pin, with the 5% late derate of the constraints, measured by
-``flow/clock_latency.sh`` on the final database of run pass9 with extracted
+``flow/clock_latency.sh`` on the final database of run pass10 with extracted
 parasitics, in one session for each corner. At SS the SRAM clock pins arrive
-at 275.6 to 311.8 ps and the clk_core registers at 256.7 to 315.3 ps, with a
-mean of 282.8 ps. The latest clk_core pin is a register of a lane
-(``gen_lane[0].u_lane.product_sum[135]$_DFF_P_``) at every corner. Both clocks
-stay within the 350 ps budget at every corner, clk_core by 34.7 ps at SS.
+at 278.2 to 308.1 ps and the clk_core registers at 264.2 to 316.3 ps, with a
+mean of 289.1 ps. The latest clk_core pin is the first hold flop of the core
+reset synchronizer (``u_rst_core.hold_stage[0]$_DFF_P_``) at every corner.
+Both clocks stay within the 350 ps budget at every corner, clk_core by 33.7 ps
+at SS.
 
 The timing models give the tree of each clock as the earliest and latest
 arrival of a rising edge at the block's clock sinks, without derates, from the
-hand-off views of the pass9 database:
+hand-off views of the pass10 database:
 
 =========  ==================  ==================  ==================
 Clock      SS (ps)             FF (ps)             TT (ps)
 =========  ==================  ==================  ==================
-clk_core   199.0 to 267.6      137.4 to 199.5      158.2 to 221.5
-clk_fe     95.6 to 148.2       67.8 to 104.6       76.9 to 118.7
+clk_core   204.8 to 268.7      141.9 to 198.0      163.2 to 221.2
+clk_fe     95.1 to 150.0       67.5 to 105.6       76.5 to 120.1
 =========  ==================  ==================  ==================
 
 The two clocks are asynchronous to each other. Every crossing inside the
@@ -251,8 +252,8 @@ number of inversions returns its data inverted at ``scan_out``.
 
 .. include:: integration_chains.inc
 
-``tests/scan/run.sh`` shifted every chain of the pass9 netlist in run
-signoff_pass9 (SCAN PASS).
+``tests/scan/run.sh`` shifted every chain of the pass10 netlist in run
+signoff_pass10 (SCAN PASS).
 Clock gates are opened by ``scan_en`` during shift.
 
 
@@ -273,16 +274,16 @@ moves onto the column. Each rail has 14 bumps in all. Each bump is given as
 source points on every M9 strap of its rail under its 16 um pad. The points,
 in um from the block's lower left corner, are in ``signoff/bumps.toml``,
 written by ``flow/bumps.py`` from the lattice of ``flow/ir_floorplan.tcl``.
-Run signoff_pass9 found a worst static drop of 11.33 mV (1.62%) on VDD and
-7.62 mV (1.09%) on VSS at TT, for 65.5 mW with 3 mW added for each SRAM.
+Run signoff_pass10 found a worst static drop of 11.5 mV (1.64%) on VDD and
+8.11 mV (1.16%) on VSS at TT, for 66.9 mW with 3 mW added for each SRAM.
 
 The drops of the levels add along every path from a bump to a cell pin. The
 specification gives the block's own levels, the mesh and the grid below it,
 the whole 2% of 0.7 V (14 mV) for each rail, counted from the bump sources
 on M9. A top level that feeds the block through anything other than bumps on
 that lattice adds its own drop on top. With the same 2% limit for the whole
-path, the top's share above the block's M9 is what pass9 leaves, 2.67 mV on
-VDD and 6.38 mV on VSS, and a different bump lattice needs the block's drop
+path, the top's share above the block's M9 is what pass10 leaves, 2.5 mV on
+VDD and 5.89 mV on VSS, and a different bump lattice needs the block's drop
 measured again.
 
 
@@ -302,7 +303,7 @@ Views and their checks
 ----------------------
 
 ``make handoff`` ends by reading every view back, and fails on any warning of
-the reading tools. It was run on the pass9 final database with four
+the reading tools. It was run on the pass10 final database with eight
 threads, and every check passed.
 
 =========================  ===================================================================
@@ -321,26 +322,25 @@ netlist, SPEF, SDC         the netlist linked with the kit's LEF and SS Liberty,
                            ``check_setup -verbose`` clean in both modes
 =========================  ===================================================================
 
-The reference pins of the pass9 SDC files are these:
+The reference pins of the pass10 SDC files are these:
 
 =======  ==========  ================================================
 Mode     Clock       Reference pin
 =======  ==========  ================================================
-func     clk_core    ``u_param.root_remainder[11][24]$_DFF_P_/CLK``
-func     clk_fe      ``u_fifo.memory[994]$_DFF_P_/CLK``
-shift    clk_core    ``u_egress.write_pointer[0]$_SDFF_PP0_/CLK``
+func     clk_core    ``u_pencil.wide[5][20]$_DFFE_PP_/CLK``
+func     clk_fe      ``u_fifo.memory[255]$_DFF_P_/CLK``
+shift    clk_core    ``u_egress.write_pointer[1]$_SDFF_PP0_/CLK``
 shift    clk_fe      ``u_ingress.u_core_rst_sync.stage[2]$_DFF_P_/CLK``
 =======  ==========  ================================================
 
 On the netlist with the SS SPEF, the functional mode gives a worst setup
-slack of +9.7 ps and a worst hold slack of +25.0 ps, and the shift mode
-gives +897.4 ps and +25.0 ps. Both setup figures equal those of run
-signoff_pass9.
+slack of +2.5 ps and a worst hold slack of +12.8 ps, and the shift mode
+gives +853.7 ps and +20.2 ps.
 
 OpenSTA passes no rising edge through an ICGx8DC clock gate whose SE pin is
 held at 1. In the shift mode as written, a plain OpenSTA session therefore
 leaves every register behind a clock gate without a clock, 31,815 endpoints on
-pass5. The sign-off command times them. The hand-off check holds the 1,450
-SE pins of pass9 low in its own session, so that the clocks reach those
+pass5. The sign-off command times them. The hand-off check holds the 1,461
+SE pins of pass10 low in its own session, so that the clocks reach those
 registers, and the top must do the same or use a timer that propagates the
 clock through an open gate.

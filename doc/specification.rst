@@ -866,8 +866,8 @@ and each copy drives its registers without tree buffers. ASAP7 has no flip-flop 
 load enable, so every register group that loads as one is clocked through its
 own gate and needs no enable multiplexers. The gates were counted from the
 ``clock_gate`` instances in ``rtl/`` and agree with the 67 in the synthesized
-netlist of run pass9 (RTL 5f636a5, ``LANES`` = 2), whose clock tree stage
-split them into 1,450 copies.
+netlist of run pass10 (RTL 65da47b, ``LANES`` = 2), whose clock tree stage
+split them into 1,461 copies.
 
 ======================  ==================  ===================================================
 Module                  Gates               Registers behind the gates
@@ -936,10 +936,10 @@ overshoots on this design. The flow balances the branches instead. Every gate
 copy with its registers is one group, and the registers on each net of the
 ungated tree are another. In up to eight rounds, each group whose mean arrival
 lies below that of the latest group gets one more delay buffer at its entry,
-never past that mean and never above 320 ps. On pass9 this added 154 buffers
-to the clk_core tree and 3 to the clk_fe tree.
+never past that mean and never above 320 ps. On pass10 this added 640 buffers
+to the clk_core tree and 4 to the clk_fe tree.
 
-The insertion delays of run pass9, measured by ``flow/clock_latency.sh`` on
+The insertion delays of run pass10, measured by ``flow/clock_latency.sh`` on
 its final database with extracted parasitics and the 5% late derate of the
 constraints, are these. Each range runs from the earliest to the latest
 arrival at the sinks' clock pins.
@@ -947,15 +947,16 @@ arrival at the sinks' clock pins.
 =========  ==========  ======  ================  ================  ================
 Clock      Sinks       Pins    SS (ps)           FF (ps)           TT (ps)
 =========  ==========  ======  ================  ================  ================
-clk_core   registers   15,750  256.7 to 315.3    168.1 to 224.4    198.2 to 254.2
-clk_core   SRAMs       8       275.6 to 311.8    182.7 to 213.6    214.4 to 246.6
-clk_fe     registers   1,327   142.3 to 191.0    91.0 to 125.4     108.3 to 147.1
+clk_core   registers   16,007  264.2 to 316.3    173.2 to 222.8    204.2 to 253.8
+clk_core   SRAMs       8       278.2 to 308.1    184.4 to 211.9    216.0 to 244.0
+clk_fe     registers   1,327   142.3 to 192.6    91.1 to 126.4     108.1 to 148.4
 =========  ==========  ======  ================  ================  ================
 
 Both trees stay within the 350 ps limit at every corner, the clk_core tree
-by 34.7 ps at SS, where its latest pin is a register of a lane's product sum.
-Run signoff_pass9 reads a worst clock-pin slew of 26.8 ps and a skew of
-51.8 ps.
+by 33.7 ps at SS, where its latest pin is the first hold flop of the core
+reset synchronizer. Its registers spread over 52.2 ps at SS. Run
+signoff_pass10 reads a worst clock-pin slew of 47.3 ps at TT and a port
+register skew of at most 29.8 ps.
 
 A clk_fe tree leaf can drive ten or more of the ICGx8DC copies, whose clock
 pins are large. After routing, the ECO stage replaces every tree buffer whose
@@ -977,7 +978,7 @@ is rounded to a whole number of row pairs (0.54 um), and the die width is 1.5
 times the die height, a whole number of sites (0.054 um). Where the die would
 exceed 37,600 um2, the height comes down by row pairs and the utilization rises
 above 53%. The figures below are those of the floorplan and
-macro stages of run pass9 (RTL and flow 5f636a5, ``LANES`` = 2).
+macro stages of run pass10 (RTL 65da47b, ``LANES`` = 2).
 
 The eight banks stand in two columns of four, centred vertically, two rows
 apart within a column, with their pin edges facing a central channel. The west
@@ -996,15 +997,15 @@ the three strips are equally full.
 =====================================  ===================  ==================================
 Quantity                               Value                Derivation
 =====================================  ===================  ==================================
-cell area                              16,555.6 um2         synthesized netlist
+cell area                              16,880.0 um2         synthesized netlist
 die                                    237.33 by 158.22 um  1.5:1 within 37,600 um2 (37,550 um2)
 core width by height                   233.01 by 153.90 um  the die less the 2.16 um ring (35,860 um2)
-utilization                            54.2%                (16,555.6 + 2,889.2) / 35,860
-logic area with scan flops             17,800.3 um2         each DFFHQN counted as its SDFH twin
-mean utilization of the free core      54.0%                17,800.3 / (35,860 - 2,889.2)
-ingress, FIFO and loader               1,695.0 um2          strip of 20.41 um plus the 2 um halo
-lanes, store and sequencer             3,787.6 um2          45.6 um plus a 2 um halo each side
-parameter, pencil and egress           12,317.7 um2         the 127.59 um east of the east column
+utilization                            55.1%                (16,880.0 + 2,889.2) / 35,860
+logic area with scan flops             18,143.4 um2         each DFFHQN counted as its SDFH twin
+mean utilization of the free core      55.0%                18,143.4 / (35,860 - 2,889.2)
+ingress, FIFO and loader               1,695.0 um2          strip of 20.03 um plus the 2 um halo
+lanes, store and sequencer             3,787.6 um2          44.71 um plus a 2 um halo each side
+parameter, pencil and egress           12,660.8 um2         the 128.83 um east of the east column
 =====================================  ===================  ==================================
 
 The west strip and the channel are placement regions whose members are found
@@ -1092,18 +1093,18 @@ the widest straps and a bump of each rail within 35 um of any point. The IR
 run at the floorplan takes the SRAM power above and a logic power estimated at
 an input activity of 0.1, with the cells spread evenly over the rows, and
 checks the worst drop of each rail against 14 mV. The share of each level is
-read from the node voltages by layer in its voltage file. On the floorplan of run pass9
-it reports a worst drop of 10.83 mV (1.55%) on VDD and 7.18 mV (1.03%) on VSS,
+read from the node voltages by layer in its voltage file. On the floorplan of run pass10
+it reports a worst drop of 10.82 mV (1.55%) on VDD and 7.89 mV (1.13%) on VSS,
 for 32.0 mW in all (8.00 mW of logic). The sign-off of the routed layout, run
-signoff_pass9, reads 11.33 mV (1.62%) on VDD and 7.62 mV (1.09%) on VSS at
-65.5 mW.
+signoff_pass10, reads 11.5 mV (1.64%) on VDD and 8.11 mV (1.16%) on VSS at
+66.9 mW.
 
 
 Size
 ----
 
-The table gives the cell counts of the synthesized netlist of run pass9 (RTL
-5f636a5, ``LANES`` = 2, ASAP7, LVT, slow corner), with the plan's estimates
+The table gives the cell counts of the synthesized netlist of run pass10 (RTL
+65da47b, ``LANES`` = 2, ASAP7, LVT, slow corner), with the plan's estimates
 beside them. Counts are leaf cells of the netlist by instance name, clock gates
 included, and areas are the cells' outlines in the LEF.
 
@@ -1115,19 +1116,19 @@ loader                               5,000            6,268        912
 working store logic                  3,000            3,677        493
 sweep sequencer                      2,000            2,446        367
 lanes (2)                            16,000           21,381       2,699
-parameter unit                       9,000            47,600       5,882
-pencil unit                          6,000            43,357       5,401
+parameter unit                       9,000            47,535       5,876
+pencil unit                          6,000            46,153       5,732
 egress                               1,000            1,104        223
 top and reset synchronizers                           216          35
 SRAMs                                                 8            2,889
 scan, clock tree, hold and repair    5,000            see below
-total                                50,000           128,796      19,445
+total                                50,000           131,527      19,769
 ===================================  ===============  ===========  ============
 
-Without the SRAMs the netlist has 128,788 cells, the figure that sign-off
-reports. The rebuffering of timing-driven placement leaves 123,683 cells, and
+Without the SRAMs the netlist has 131,519 cells, the figure that sign-off
+reports. The rebuffering of timing-driven placement leaves 126,850 cells, and
 the clock tree, hold repair and the ECO stages bring the routed layout of run
-signoff_pass9 to 129,058 logic cells and 61.5% utilization. The synthesis of commit
+signoff_pass10 to 133,232 logic cells and 62.8% utilization. The synthesis of commit
 59f0f16 gave 122,366 cells at ``LANES`` = 2, 133,731 at ``LANES`` = 3 and
 144,884 at ``LANES`` = 4, so a lane costs about 11,000 cells with its share of
 the sequencer.

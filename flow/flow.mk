@@ -101,10 +101,11 @@ eco: route
 	      { test -s $(FLOW_BUILD)/eco_stuck_nets.txt && \
 	        FLOW_ECO_STEP=route openroad -threads $(FLOW_ROUTE_THREADS) -exit -no_init flow/eco.tcl; }; }'
 
-# second round on the routed block of the first: buffers of failing paths are
-# sized up, repeaters of paths still near failing and of slew misses move to
-# their loads, slew is repaired, and the route step
-# of flow/eco.tcl routes and extracts the result in build/flow/eco_fix
+# second round on the routed block of the first: cells of paths within 5 ps
+# are sized up, repeaters of paths that still fail and of slew misses move to
+# their loads, slew is repaired, the core reset synchronizer gets its
+# shift-mode hold buffer, and the route step of flow/eco.tcl routes and
+# extracts the result in build/flow/eco_fix
 FLOW_ECO_FIX = $(FLOW_BUILD)/eco_fix
 
 eco-fix: eco

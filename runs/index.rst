@@ -42,6 +42,8 @@ run                    commit   stage reached   WNS (ps)    TNS (ps)   hold   ov
 `xstate_netlist`_      5f636a5  synthesis       n/a         n/a        n/a    n/a       n/a    XSTATE PASS on the netlist
 `pass9`_               e3ae344  GDS (ECO 2)     +9.7        0          +5.0   0         0      129,058 cells, 61.5% of the core
 `signoff_pass9`_       e3ae344  sign-off        +9.7        0          +2.8   n/a       0      SIGNOFF PASS; own scripts pass
+`pass10`_              17f684c  GDS (ECO 2)     +2.5        0          +5.0   0         0      133,232 cells, 62.8% of the core
+`signoff_pass10`_      17f684c  sign-off        +2.5        0          +5.0   n/a       0      SIGNOFF PASS; own scripts pass
 =====================  =======  ==============  ==========  =========  =====  ========  =====  =====================================
 
 .. _synth_lanes: synth_lanes.rst
@@ -76,3 +78,5 @@ run                    commit   stage reached   WNS (ps)    TNS (ps)   hold   ov
 .. _xstate_netlist: xstate_netlist.rst
 .. _pass9: pass9.rst
 .. _signoff_pass9: signoff_pass9.rst
+.. _pass10: pass10.rst
+.. _signoff_pass10: signoff_pass10.rst

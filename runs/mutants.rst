@@ -14,9 +14,10 @@ the compared length exactly) and a register-file address bit of the pencil
 unit (2 by 2 blocks below a split 1 by 1 block). Each was shown once to fail
 a run when the change was made by hand in a copy of the RTL.
 
-The sign-off of run pass9 (commit e3ae344) drew anew over the present RTL and
-caught 27 of 30 (two proved equivalent) and 18 of 20. The survivors that
-remain, and why no port shows them:
+The sign-off of run pass10 (RTL 65da47b, flow 17f684c) drew anew over the
+present RTL and caught 27 of 30 (two proved equivalent) and 18 of 20, with the
+same five survivors as the sign-off of pass9. The survivors that remain, and
+why no port shows them:
 
 ============================================  =============================================================
 mutant                                        reason
