@@ -367,7 +367,7 @@ eight orientations, whose left matrices lose rank at eight directions spread
 over the field. Up to four targets can lie near four of them at most, so
 at least four orientations keep every target away. Each orientation has a null
 vector n over the 16 rows of E_s, the steering vector of its direction in the
-real domain, which orientations 4 to 7 hold in multiples of 1/8 scaled by 8.
+real domain, which orientations 4 to 7 hold in multiples of 1/2 scaled by 2.
 Its weight is the largest ``|n . e|`` over the d columns times the scale in the
 table, and the orientation of least weight is taken, the lower one among equals.
 
@@ -376,25 +376,22 @@ Orientation  Left                 Right  lambda from phi      Rank    Scale  n, 
                                                               lost
                                                               at u
 ===========  ===================  =====  ===================  ======  =====  ===========================================
-0            B1                   B2     phi                  +-1     4      0 0 0 0 0 0 0 0, -1 1 -1 1 -1 1 -1 1
-1            B2                   B1     1 / phi              0       4      1 1 1 1 1 1 1 1, 0 0 0 0 0 0 0 0
-2            rnd(B1 + B2, 1)      B2     phi / (2 - phi)      -1/2    8      1 -1 -1 1 1 -1 -1 1, -1 -1 1 1 -1 -1 1 1
-3            rnd(B1 - B2, 1)      B2     phi / (2 + phi)      1/2     8      -1 1 1 -1 -1 1 1 -1, -1 -1 1 1 -1 -1 1 1
-4            rnd(2 B1 + B2, 2)    B2     2 phi / (4 - phi)    -0.705  1      -5 -2 7 -7 1 6 -8 4, -6 8 -3 -4 8 -5 -1 7
-5            rnd(2 B1 - B2, 2)    B2     2 phi / (4 + phi)    0.705   1      5 2 -7 7 -1 -6 8 -4, -6 8 -3 -4 8 -5 -1 7
-6            rnd(2 B2 + B1, 2)    B1     (4 - phi) / 2 phi    -0.295  1      6 8 3 -4 -8 -5 1 7, 5 -2 -7 -7 -1 6 8 4
-7            rnd(2 B2 - B1, 2)    B1     (4 + phi) / 2 phi    0.295   1      -6 -8 -3 4 8 5 -1 -7, 5 -2 -7 -7 -1 6 8 4
+0            B1                   B2     phi                  +-1     1      0 0 0 0 0 0 0 0, -1 1 -1 1 -1 1 -1 1
+1            B2                   B1     1 / phi              0       1      1 1 1 1 1 1 1 1, 0 0 0 0 0 0 0 0
+2            rnd(B1 + B2, 1)      B2     phi / (2 - phi)      -1/2    2      1 -1 -1 1 1 -1 -1 1, -1 -1 1 1 -1 -1 1 1
+3            rnd(B1 - B2, 1)      B2     phi / (2 + phi)      1/2     2      -1 1 1 -1 -1 1 1 -1, -1 -1 1 1 -1 -1 1 1
+4            rnd(2 B1 + B2, 2)    B2     2 phi / (4 - phi)    -0.705  1      -1 -1 2 -2 0 1 -2 1, -2 2 -1 -1 2 -1 0 2
+5            rnd(2 B1 - B2, 2)    B2     2 phi / (4 + phi)    0.705   1      1 1 -2 2 0 -1 2 -1, -2 2 -1 -1 2 -1 0 2
+6            rnd(2 B2 + B1, 2)    B1     (4 - phi) / 2 phi    -0.295  1      2 2 1 -1 -2 -1 0 2, 1 -1 -2 -2 0 1 2 1
+7            rnd(2 B2 - B1, 2)    B1     (4 + phi) / 2 phi    0.295   1      -2 -2 -1 1 2 1 0 -2, 1 -1 -2 -2 0 1 2 1
 ===========  ===================  =====  ===================  ======  =====  ===========================================
 
 Here phi is an eigenvalue of the oriented pencil's Psi and lambda is
-``tan(pi u / 2)``. Per unit length of n, the scale counts the weights of
-orientations 0 to 3 1.4 to 2 times as much as those of orientations 4 to 7.
-A target within 0.03 of a null direction lowers that orientation's weight only
-about three times below the weight of one whose null direction lies 0.2 away,
-and with half these scales for orientations 0 to 3 such targets were often
-solved in a blocked orientation. The weights are summed while the V words are
-read, and a pass of 15 d cycles then writes the left matrix of orientations 2
-to 7 over the half that it replaces (sums saturated to 16 bits).
+``tan(pi u / 2)``. One target at an orientation's own null direction gives
+that orientation a weight of about 46,000 for orientations 0 and 1, 131,000
+for 2 and 3 and 95,000 for 4 to 7 (V in Q2.14). The weights are summed while
+the V words are read, and a pass of 15 d cycles then writes the left matrix of
+orientations 2 to 7 over the half that it replaces (sums saturated to 16 bits).
 Orientations 1, 6 and 7 exchange the two halves of the matrix for the least
 squares and the back-substitution.
 

@@ -88,6 +88,26 @@ was left up to 464 steps from the true directions in every orientation,
 because the Jacobi sweeps had not converged, so the segment's four-target
 records take a cap of three.
 
+The weight scales 1, 1, 2, 2 of orientations 0 to 3 against 1 for
+orientations 4 to 7 are needed. One target 0.03 from an orientation's null
+direction gives that orientation only 3.4 to 5.9 times the weight that a target
+0.2 away gives it (orientations 1, 2, 4 and 6, SVD stand-in, V in Q2.14), so the
+margin between orientations is small. With the scales of orientations
+0 to 3 halved (``WEIGHT_SCALE`` set to 1, 1, 2, 2, 2, 2, 2, 2 in the model of
+2cecb5e), four-target records drawn as in the family of ``check_model.py`` but
+for two offsets only (seed 13, SVD stand-in, 300 records at each offset) were
+often solved in one of the blocked orientations 0 to 3. The scratch script of
+this comparison was not kept.
+
+======  ==============================  ==============================
+offset  scales 1, 1, 2, 2, 1, 1, 1, 1   scales halved for 0 to 3
+======  ==============================  ==============================
+0.01    0 blocked, largest 20.1 steps   223 blocked, 30 over 512 steps,
+                                        largest 17,161.3
+0.03    0 blocked, largest 24.4 steps   115 blocked, 2 over 512 steps,
+                                        largest 16,330.7
+======  ==============================  ==============================
+
 Earlier changes
 ---------------
 
